@@ -1,0 +1,334 @@
+Peterhead-DPD interface
+=======================
+
+This document gives every port and register of ``peterhead_dpd`` and the
+outcome of every access, in enough detail to verify the block from its pins.
+Arithmetic, timing of the datapath and the snapshot are defined in the
+specification (*Peterhead-DPD specification*).
+
+Ports
+-----
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - west
+     - core clock, 813.8 ps
+   * - ``aclk``
+     - 1
+     - in
+     -
+     - west
+     - control clock, ``clk`` divided by two, rising edges aligned
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - west
+     - core reset, active low
+   * - ``aresetn``
+     - 1
+     - in
+     - async
+     - west
+     - control reset, active low
+   * - ``duc_data``
+     - 128
+     - in
+     - ``clk``
+     - north
+     - eight samples, lane *p* in bits 16\ *p* + 15 to 16\ *p*, lane 0 oldest
+   * - ``duc_valid``
+     - 1
+     - in
+     - ``clk``
+     - north
+     - ``duc_data`` holds samples; low means eight zero samples
+   * - ``mute``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - channel silent: mid-scale out, table port free
+   * - ``obs_data``
+     - 128
+     - in
+     - ``clk``
+     - west
+     - eight observation residuals, same lane order
+   * - ``obs_valid``
+     - 1
+     - in
+     - ``clk``
+     - west
+     - ``obs_data`` holds residuals
+   * - ``dac_cell``
+     - 320
+     - out
+     - ``clk``
+     - south
+     - DAC position *j* in bits 8\ *j* + 7 to 8\ *j*, phase *p* in bit
+       8\ *j* + *p*
+   * - ``s_axi_*``
+     - see below
+     -
+     - ``aclk``
+     - west
+     - AXI4-Lite slave, 16-bit address, 32-bit data
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - west
+     - scan shift enable; low in functional operation
+   * - ``scan_in``
+     - 16
+     - in
+     - both
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - both
+     - west
+     - scan chain outputs
+
+The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. There are no protection signals.
+
+AXI4-Lite slave
+---------------
+
+The slave handles one transfer at a time. It accepts a write when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready`` and
+``s_axi_wready`` together for one cycle, and a read when ``s_axi_arvalid`` is
+high. When a write and a read are both presented to an idle slave in the same
+cycle, the write is accepted first and the read after the write's response has
+been taken. The response (``s_axi_bvalid`` or ``s_axi_rvalid``) is held until
+the master takes it. No new transfer is accepted until then.
+
+Address bits 1 and 0 are ignored. ``s_axi_wstrb`` selects the bytes written in
+the control registers and in the tables. The response codes are OKAY (0) and
+SLVERR (2). A read that completes with SLVERR returns zero.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Contents
+     - Access
+   * - 0x0000
+     - ``ID``
+     - read only
+   * - 0x0004
+     - ``CONTROL``
+     - write; reads as zero
+   * - 0x0008
+     - ``DELAY``
+     - read and write
+   * - 0x000C
+     - ``STATUS``
+     - read only
+   * - 0x0010 to 0x00FF
+     - reserved, reads as zero
+     -
+   * - 0x0100 to 0x0217
+     - correlator result *n* (0 to 69) at 0x0100 + 4\ *n*
+     - read only
+   * - 0x0218 to 0x02FF
+     - unused, reads as zero
+     -
+   * - 0x4000 to 0x7FFF
+     - table *t* (0 to 7) at 0x4000 + 0x800\ *t*
+     - read and write, while muted
+   * - 0x8000 to 0x8FFF
+     - capture index memory
+     - read only, while capture and correlation are idle
+   * - 0x9000 to 0x9FFF
+     - capture residual memory
+     - read only, while capture and correlation are idle
+
+Any other address reads as zero with OKAY, and a write to it is ignored with
+OKAY. A write to a read-only word (``ID``, ``STATUS``, results, capture
+memories) is ignored and completes with OKAY.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Function
+   * - ``ID``
+     - 31:0
+     - ``ID``
+     - 0x50440100
+     - block identification
+   * - ``CONTROL``
+     - 0
+     - ``ARM``
+     - 0
+     - writing 1 arms a capture; SLVERR while armed, capturing or correlating
+   * - ``CONTROL``
+     - 1
+     - ``CLEAR``
+     - 0
+     - writing 1 clears all 70 correlator results
+   * - ``DELAY``
+     - 11:0
+     - ``D``
+     - 0
+     - alignment delay in samples, *D* = 8\ *q* + *r*
+   * - ``STATUS``
+     - 0
+     - ``ARMED``
+     - 0
+     - armed, waiting for the first valid unmuted word
+   * - ``STATUS``
+     - 1
+     - ``CAPTURING``
+     - 0
+     - index or residual window open
+   * - ``STATUS``
+     - 2
+     - ``CORRELATING``
+     - 0
+     - correlators running over the snapshot
+   * - ``STATUS``
+     - 3
+     - ``ERROR``
+     - 0
+     - the last capture ended with an error; cleared by the next arm
+   * - ``STATUS``
+     - 4
+     - ``DONE``
+     - 0
+     - the last snapshot was correlated; cleared by the next arm
+
+Reserved bits read as zero. ``CONTROL`` with both bits set arms and clears in
+one write. The ``STATUS`` reset values apply to a core reset; ``aresetn``
+alone leaves them as they are. ``DELAY`` is reset by ``aresetn``.
+
+Correlator results
+~~~~~~~~~~~~~~~~~~
+
+Result *n* is a 24-bit signed accumulator, sign-extended to 32 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *n*
+     - Accumulator
+   * - 0 to 30
+     - cell *n* rising
+   * - 31 to 61
+     - cell *n* − 31 falling
+   * - 62 to 69
+     - phase *n* − 62
+
+A result read while the correlators run returns the accumulator's value in one
+cycle of the access.
+
+Tables
+~~~~~~
+
+The 32-bit word at 0x4000 + 0x800\ *t* + 4\ *k* holds entries 2\ *k* (bits
+15 to 0) and 2\ *k* + 1 (bits 31 to 16) of table *t*, each a signed 16-bit
+correction. A table access is allowed only while the channel is muted (see
+*Table access* in the specification). A read returns what the last write left.
+The SRAM contents are undefined after power-up and are not changed by either
+reset.
+
+Capture memories
+~~~~~~~~~~~~~~~~
+
+The 32-bit word at 0x8000 + 16\ *w* + 4\ *u* holds bits 32\ *u* + 31 to
+32\ *u* of index word *w*, that is the indices of lanes 2\ *u* (bits 9 to 0)
+and 2\ *u* + 1 (bits 25 to 16). The residual memory at 0x9000 has the same
+layout, with lanes 2\ *u* and 2\ *u* + 1 in bits 15 to 0 and 31 to 16.
+
+Outcomes of concurrent requests
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write and read presented in the same cycle, any addresses
+     - the write completes first; a read of the same address returns the new
+       value
+   * - table read or write while ``mute`` is low
+     - SLVERR, nothing changed, read data zero
+   * - ``mute`` falls during a table access
+     - if the port is lost before the access has used it in every cycle it
+       needs, SLVERR and nothing changed; otherwise OKAY with the full effect.
+       Lookups of unmuted words always read their SRAM and always get the
+       table contents left by the accesses that returned OKAY
+   * - ``mute`` rises during a table access
+     - the access completes with OKAY
+   * - capture memory read while armed, capturing or correlating
+     - SLVERR, read data zero
+   * - arm while armed, capturing or correlating
+     - SLVERR, nothing changed (a ``CLEAR`` in the same write is not done
+       either)
+   * - capture or correlation starting during a capture memory read
+     - cannot occur: a capture starts only from an arm, which the slave cannot
+       take during a read, and correlation only at the end of a capture
+   * - result read during correlation
+     - OKAY, the value of one cycle within the access
+   * - ``CLEAR`` during correlation
+     - the results are cleared and the rest of the snapshot accumulates from
+       zero
+   * - ``DELAY`` written while a capture runs
+     - the running capture keeps the delay copied at arming
+   * - ``rst_n`` alone while a transfer waits for the core
+     - SLVERR; a table write is either done in full or not at all
+   * - ``rst_n`` alone while no transfer waits for the core
+     - transfers to ``ID``, ``DELAY`` and reserved words in progress complete
+       normally; no new transfer is accepted until the core is out of reset
+   * - ``aresetn`` alone during any transfer
+     - the slave is cleared and gives no response; a table write that has
+       reached the core is either done in full or not at all
+   * - ``mute`` rising during a capture window
+     - the capture ends with ``ERROR``
+   * - ``rst_n`` during a capture or correlation
+     - capture state and results cleared, ``STATUS`` idle
+   * - ``aresetn`` during a capture or correlation
+     - the capture and correlation continue to their end
+   * - a transfer presented in the first cycle after a reset ends
+     - accepted once the slave is out of reset, within 6 ``aclk`` cycles of
+       the later release, and completed normally
+
+Integration
+-----------
+
+``aclk`` must be derived from ``clk`` by a divider whose output rises with
+every other rising edge of ``clk``; the block times the paths between the two
+clocks as synchronous. Both resets may be asserted at any time, must be held
+for at least 8 ``clk`` cycles, and need both clocks running. ``scan_en`` must
+be tied low in functional operation.

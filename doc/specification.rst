@@ -1,0 +1,568 @@
+Peterhead-DPD specification
+===========================
+
+Peterhead-DPD is a dynamic-error predistorter for one transmit channel of an
+RF-sampling DAC. It takes eight 16-bit samples per core cycle from the digital
+upconverter, adds a correction that depends on the transition from the previous
+sample's 5-bit MSB code to the current one, and drives the 40 DAC cells (31
+unary, 9 binary) with eight phase bits each. A capture memory and 70
+correlators measure the residual error reported by the observation receiver, so
+that firmware can update the correction tables between bursts.
+
+The block is one flat level on ASAP7. The core clock runs at 1.2288 GHz
+(813.8 ps) and is closed at the SS corner (0.63 V, 100 C) with on-chip
+variation. Ports, registers and the outcome of every access are given in the
+interface document (*Peterhead-DPD interface*). This document is the plan from
+which the RTL, the reference model, the testbench and the layout are built.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 813.8 ps
+     - datapath, capture, correlators, table access, readback
+   * - ``aclk``
+     - ``aclk``
+     - 1627.6 ps
+     - AXI4-Lite slave, control and status registers
+
+``aclk`` is ``clk`` divided by two outside the block. Every rising edge of
+``aclk`` coincides with a rising edge of ``clk``, so the two clocks are timed
+as synchronous. Every transfer between them is a single-cycle path with one
+core period. No multicycle path exists in the design.
+
+A request from ``aclk`` to ``clk`` is a toggle of a request register, which
+the core side detects exactly once by comparing it with its own copy. A core
+response is a toggle of an acknowledge register, held until ``aclk`` samples
+it. Status flags of the core are read by ``aclk`` directly, because every path
+between the clocks has a full core period.
+
+In scan shift (mode ``shift``) both clocks run at 200 MHz, ``scan_en`` is
+high and every clock gate is open.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``aresetn`` the control domain. Both are
+active low and asynchronous at their ports. Each reset enters each clock
+domain through its own synchronizer (wrapper ``dpd_reset_sync``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Into ``clk``
+     - Into ``aclk``
+   * - ``rst_n``
+     - asserts asynchronously, releases after two ``clk`` edges
+     - two flops without asynchronous reset, so assertion and release both
+       follow ``aclk`` edges
+   * - ``aresetn``
+     - two flops without asynchronous reset
+     - asserts asynchronously, releases after two ``aclk`` edges
+
+A reset that reaches the other domain is therefore synchronous there, and no
+asynchronous edge can cut a running transfer in half in the domain that is not
+being reset. Every other register uses a synchronous reset from these
+synchronized signals. The four flops of the two asynchronous synchronizers are
+the only flops with an asynchronous reset, and they are kept out of the scan
+chains (see Scan).
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 8 ``clk`` cycles (4 ``aclk``
+cycles, 6.51 ns). This covers two cycles of the slower clock for its
+synchronizer, one cycle to clear every register behind it, and one cycle of
+margin for a port edge close to a clock edge. Every clock runs during reset.
+
+What a reset does
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``rst_n`` alone
+     - ``aresetn`` alone
+   * - Lookup pipeline, mapper, ``dac_cell``
+     - cleared to mid-scale, mute flags set
+     - unchanged, keeps running
+   * - Capture and correlation state, status flags
+     - cleared to idle, error and done cleared
+     - unchanged, a capture or correlation in progress completes
+   * - Correlator results
+     - cleared to zero
+     - unchanged
+   * - Table and capture SRAM contents
+     - unchanged (no reset)
+     - unchanged
+   * - Control registers (``DELAY``)
+     - unchanged
+     - cleared
+   * - AXI slave state and responses
+     - a transfer waiting for the core completes with SLVERR
+     - cleared, no response is given for a transfer in progress
+   * - Request and acknowledge toggles, core access state
+     - cleared at both ends
+     - cleared at both ends
+
+A table write whose read-modify-write is in progress when either reset
+reaches the core is abandoned before its write cycle or completed in full. The
+table word then holds either its old value or the fully merged new value.
+
+The AXI slave accepts no transfer while either reset is active in the
+``aclk`` domain, and not until the core domain reports that it is out of
+reset. After the later of the two releases, the slave accepts a transfer
+within 6 ``aclk`` cycles, and a transfer whose valid is already high is
+accepted then, not lost.
+
+The input register takes no word from ``duc_data`` or ``obs_data`` while the
+core is in reset. The first word taken after ``rst_n`` rises is the one at the
+third rising edge of ``clk`` after the release (two edges for the synchronizer,
+one for the first register). ``dac_cell`` shows the mid-scale pattern from the
+first ``clk`` edge at which the internal reset is active until that word
+reaches it.
+
+Datapath
+--------
+
+Every register stage is one core cycle. The lookup path has no stall and no
+bypass, and its latency is 7 cycles from reset on: the word that the input
+register takes at a rising edge of ``clk`` drives ``dac_cell`` from the sixth
+edge after that one. Counted as the bench counts, a word presented in cycle
+*c* appears on ``dac_cell`` in cycle *c* + 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - input
+     - ``duc_data``, ``duc_valid`` and ``mute`` registered; a word with
+       ``duc_valid`` low is taken as eight zero samples
+   * - 2
+     - pattern former
+     - MSB code of each sample, 10-bit index {previous code, code}, lane 0
+       taking lane 7 of the previous word; word address ``index[9:2]``
+       presented to the lane's table SRAM
+   * - 3
+     - correction lookup
+     - table SRAM read (256 words of 64 bits, four 16-bit entries a word)
+   * - 4
+     - correction lookup
+     - entry ``index[1:0]`` selected, 16-bit correction registered
+   * - 5
+     - correction lookup
+     - sample plus correction, rounded and saturated to a 14-bit offset-binary
+       code
+   * - 6
+     - cell mapper
+     - 5 MSBs to 31 unary cells, 9 binary bits, transposed into DAC position
+       order, 320 bits
+   * - 7
+     - cell mapper
+     - output register beside its pin, driving ``dac_cell``
+
+Lanes
+~~~~~
+
+``duc_data`` carries lane *p* in bits 16\ *p* + 15 to 16\ *p*, lane 0 being
+the oldest sample of the word. Lane *p* is DAC phase *p* and has its own table
+SRAM.
+
+Pattern former
+~~~~~~~~~~~~~~
+
+The MSB code of a two's-complement sample *s* is ``{~s[15], s[14:11]}``, the
+five upper bits of its offset-binary form. The index of lane *p* is
+``{previous code, code}``, where the previous code is that of lane *p* − 1 of
+the same word, and for lane 0 that of lane 7 of the previous word taken. A word
+with ``duc_valid`` low has eight zero samples, whose code is 16.
+
+Correction lookup
+~~~~~~~~~~~~~~~~~
+
+Entry *i* (0 to 1,023) of table *p* is a signed 16-bit correction in
+input-LSB units, held in bits 16(*i* mod 4) + 15 to 16(*i* mod 4) of SRAM word
+*i* / 4. The lookup reads entry ``index`` of its lane's table.
+
+The output code is computed as follows, with *s* the sample and *c* the
+correction:
+
+#. *t* = *s* + *c* + 2, in 18-bit signed arithmetic (no overflow is possible).
+#. *u* = *t* >> 2, arithmetic shift, a 16-bit signed value.
+#. *v* = *u* saturated to the 14-bit signed range −8,192 to 8,191.
+#. The code is *v* + 8,192, a 14-bit offset-binary value, that is *v* with its
+   top bit inverted.
+
+This rounds half up. Examples: *s* = *c* = 0x7FFF gives 16,383, and
+*s* = *c* = 0x8000 (−32,768) gives 0.
+
+Mute
+~~~~
+
+``mute`` is registered with the data in stage 1 and travels with its word.
+While a word is muted its eight samples are replaced by the mid-scale code
+(offset binary 8,192, MSB code 16, binary bits zero), its code for the pattern
+former is 16, and the lookup for it is bypassed. The index of the first sample
+after mute therefore has 16 as its previous code. Muted words reach
+``dac_cell`` with the same latency as data. Mute takes precedence over
+``duc_valid``.
+
+Reset values
+~~~~~~~~~~~~
+
+Every register that holds a code (the previous code of the pattern former and
+the codes in stages 5 to 7) resets to mid-scale, and every stage's mute flag
+resets to 1. ``dac_cell`` thus shows the mid-scale pattern during and after a
+core reset until the first word taken reaches it. Mid-scale turns on unary
+cells 0 to 15 and no binary cell, in every phase.
+
+Cell mapper and DAC cell order
+------------------------------
+
+The 14-bit code of each phase is split into a 5-bit MSB code *m* (bits 13 to
+9) and 9 binary bits (bits 8 to 0). Unary cell *k* (0 to 30) is on when
+*m* > *k*. Binary cell *b* (0 to 8) is on when code bit *b* is 1.
+
+The DAC's layout fixes its cells in the order below, west to east. Position
+*j* drives ``dac_cell[8j+7:8j]``, with phase *p* in bit 8\ *j* + *p*. The south
+pin order and the mapper's wiring are generated from this table by the order
+generator (``scripts/dac_order.py``), which writes the RTL package
+``rtl/dpd_dac_order_pkg.sv`` and the pin list for the floorplan.
+
+.. dac-cell-order-begin
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Cell
+   * - 0
+     - U15
+   * - 1
+     - U0
+   * - 2
+     - U30
+   * - 3
+     - U8
+   * - 4
+     - U22
+   * - 5
+     - U4
+   * - 6
+     - U26
+   * - 7
+     - U12
+   * - 8
+     - U18
+   * - 9
+     - U2
+   * - 10
+     - U28
+   * - 11
+     - U10
+   * - 12
+     - U20
+   * - 13
+     - U6
+   * - 14
+     - U24
+   * - 15
+     - B8
+   * - 16
+     - B6
+   * - 17
+     - B4
+   * - 18
+     - B2
+   * - 19
+     - B0
+   * - 20
+     - B1
+   * - 21
+     - B3
+   * - 22
+     - B5
+   * - 23
+     - B7
+   * - 24
+     - U14
+   * - 25
+     - U16
+   * - 26
+     - U1
+   * - 27
+     - U29
+   * - 28
+     - U9
+   * - 29
+     - U21
+   * - 30
+     - U5
+   * - 31
+     - U25
+   * - 32
+     - U13
+   * - 33
+     - U17
+   * - 34
+     - U3
+   * - 35
+     - U27
+   * - 36
+     - U11
+   * - 37
+     - U19
+   * - 38
+     - U7
+   * - 39
+     - U23
+
+.. dac-cell-order-end
+
+U\ *k* is unary cell *k* and B\ *b* binary cell *b*. The unary cells are
+spread so that a growing code switches cells on alternately towards both
+ends, and the binary cells sit at the center.
+
+Capture
+-------
+
+Capture takes a snapshot of 2,048 samples (256 words) into two 256x128 SRAMs
+when firmware arms it. The index memory holds the indices formed by the
+pattern former, and the residual memory the matching 16-bit samples of the
+observation stream.
+
+Firmware sets the alignment delay *D* = 8\ *q* + *r* in samples (0 to 4,095)
+in the ``DELAY`` register. The core copies *D* when it takes the arm request,
+so a later write of ``DELAY`` applies to the next snapshot.
+
+Windows
+~~~~~~~
+
+Input words are numbered by the clock edge at which the input register takes
+them, ``duc_data`` and ``obs_data`` alike.
+
+* The index window starts with the first word taken after arming that has
+  ``duc_valid`` high and ``mute`` low. It holds that word (index word 0) and
+  the next 255 words.
+* The residual for index sample 8\ *w* + *l* (word *w*, lane *l*) is
+  observation sample 8(*w* + *q*) + *l* + *r*, counting observation words from
+  the first word of the index window. Lanes *r* to 7 of observation word
+  *w* + *q* and lanes 0 to *r* − 1 of word *w* + *q* + 1 form residual word
+  *w*. The residual window is observation words *q* to *q* + 255, and to
+  *q* + 256 when *r* is not 0.
+
+Index word *w* holds lane *l*'s index in bits 16\ *l* + 9 to 16\ *l*, with bits
+16\ *l* + 15 to 16\ *l* + 10 zero. Residual word *w* holds lane *l*'s residual
+in bits 16\ *l* + 15 to 16\ *l*.
+
+Errors
+~~~~~~
+
+``duc_valid`` is checked only in the index window and ``obs_valid`` only in
+the residual window. A capture ends with the error flag set, and no
+correlation, when any of the following occurs:
+
+* ``duc_valid`` low in a word of the index window,
+* ``obs_valid`` low in a word of the residual window,
+* ``mute`` high in any word from index word 0 to the last word of the
+  residual window.
+
+Words outside a window are not checked, so a burst that starts with the
+index window while the observation stream is still invalid for *q* words
+gives a good snapshot. A capture that ends with an error leaves the SRAMs
+partly written.
+
+Correlators
+-----------
+
+When a capture completes without error, the correlators run over the snapshot.
+They read one memory word of each SRAM every 8 / ``CORR_WIDTH`` cycles and
+correlate ``CORR_WIDTH`` samples a cycle, so a snapshot takes
+2,048 / ``CORR_WIDTH`` cycles. ``CORR_WIDTH`` is a parameter of the RTL (2, 4
+or 8) and is set to 8 from the cell count of the first synthesis (see the run
+record of the trial netlist).
+
+For each sample with index {*prev*, *cur*} and residual *e*:
+
+* The rounded residual is *e* + 128 in 17-bit signed arithmetic, shifted right
+  arithmetically by 8 and saturated to −128 to 127.
+* Unary cell *k* (0 to 30) rises when *prev* ≤ *k* < *cur* and falls when
+  *cur* ≤ *k* < *prev*.
+* Rise accumulator *k* adds the rounded residual of each sample in which
+  cell *k* rose, and fall accumulator *k* of each sample in which it fell.
+* Phase accumulator *p* adds the rounded residual times (*cur* − *prev*)
+  for each sample of lane *p*.
+
+Every accumulator is 24-bit signed and saturates at −2\ :sup:`23` and
+2\ :sup:`23` − 1. The increments of one cycle are summed in the stage before,
+so the loop is one 24-bit add and saturation. The saturation applies to the
+accumulator after each cycle's increment. Results accumulate over successive
+snapshots until firmware clears them (``CONTROL.CLEAR``) or a core reset
+clears them. A clear in the same cycle as an increment wins, and that
+increment is lost.
+
+The accumulators are split into a west bank (rise accumulators and phases 0 to
+3) and an east bank (fall accumulators and phases 4 to 7), on either side of
+the mapper. The capture unit broadcasts indices and rounded residuals to both
+banks through registered repeaters, and each bank decodes its own masks.
+
+Table access
+------------
+
+The table SRAMs have no write mask, so every 32-bit table write is a
+read-modify-write of its 64-bit word in the core domain. Only the bytes that
+``s_axi_wstrb`` selects are changed. The table SRAM's single port is shared
+with the lookup.
+
+The port of a table SRAM belongs to the table access path in a core cycle when
+the word in stage 2, whose address the lookup would present in that cycle, is
+muted. This mute flag decides ownership in every cycle. A table access reads
+its word in one such cycle and, for a write, writes the merged word in a later
+one. If the port is not free in a cycle in which the access needs it, the
+access stops, changes nothing and completes with SLVERR. A write that
+completes with OKAY is seen by every later lookup and read.
+
+Clock gating
+------------
+
+Clock gates (wrapper ``dpd_clock_gate`` on ``ICGx1_ASAP7_75t_L``, with
+``scan_en`` on its test enable) cover the capture unit, each correlator bank
+and the readback registers. Each gate opens only in the cycles in which its
+registers load.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as tall. At floorplan the standard
+cells of the scan-replaced netlist and the ten macros fill 48% of the core
+area. The outline is set from the count of the first synthesis and is frozen
+with the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west column
+     - full height, about 52 um wide: the two capture SRAMs as a facing pair
+       with the capture logic between them, the observation input registers at
+       the edge, the AXI slave, control registers and readback near the AXI
+       pins
+   * - north band
+     - the eight table SRAMs in four facing pairs (one R0, one MY), pairs back
+       to back, each pair with a lane channel for stages 2 and 4 of its two
+       lanes between the pin edges, lanes 0 to 7 west to east; each lane's
+       ``duc_data`` pins above its channel, stage 5 at the channel's mouth
+       below the band
+   * - center
+     - input alignment of lane 7 to lane 0, and the mapper's register bank in
+       DAC position order
+   * - west and east of center
+     - the two correlator banks
+   * - south strip
+     - the 320 output registers, each beside its pin, pins evenly spaced in
+       DAC position order
+
+Every macro has a keep-out of at least 2 um. A capture SRAM (84 um tall)
+cannot stack on a table SRAM (42 um) within a core of about 125 um, so all ten
+macros share the width. The table write data reaches all eight table SRAMs on
+one shared 64-bit bus whose hold delay is added once at its source. The
+mapper's nets run from the center to the south strip on M5 to M7, over the
+correlator banks. The floorplan script derives the lane channel width from the
+core width and states it.
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at mid-height and feeds one balanced tree over
+the whole die. The SRAM clock pins hang on the register tree, not on a
+separate macro tree. The port registers of ``clk`` (north, south and west) and
+the AXI registers of ``aclk`` are built to within 25 ps of their group's mean
+arrival at SS, and the leaf slew to 50 ps at TT, which leaves margin to the
+sign-off limits of 40.7 ps and 60 ps. ``aclk`` feeds a small tree in the west
+region whose mean arrival matches that of ``clk`` within 30 ps.
+
+Power
+-----
+
+Rails on M1 and M2 feed a mesh of M8 horizontal and M9 vertical straps over the
+whole block, with M5 and M6 straps as sparse as the static drop allows. M7
+carries no power strap, so the mapper's long vertical nets keep its tracks.
+The M8 and M9 straps are the block's supply pins. The static drop is at most
+3% of each rail, with 3 mW for each table SRAM and 2 mW for each capture SRAM.
+The SRAMs' M4 supply pins are reached by straps over each macro.
+
+Scan
+----
+
+The design has full scan through 16 chains of similar length, each within one
+clock. ``scan_en`` selects shift in every scan flop (``SDFH``, whose single
+inverting output inverts the chain between flops) and opens every clock gate.
+Chains are stitched by location after global placement. ``scan_in`` and
+``scan_out`` exist in the RTL, with ``scan_out`` driven low until the chains
+are stitched.
+
+The flops below stay out of the chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Reason
+   * - the two stages of the ``rst_n`` synchronizer into ``clk``
+     - asynchronous reset, and no scan flop of the kit has one
+   * - the two stages of the ``aresetn`` synchronizer into ``aclk``
+     - asynchronous reset, and no scan flop of the kit has one
+
+Timing budgets
+--------------
+
+The budgets are at SS with 5% OCV derates and 25 ps of setup uncertainty. Port
+budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Planned use
+   * - table SRAM read to correction register
+     - 789 ps
+     - 240 ps access (218 ps derated by 10%), lane channel wire, 4:1 entry
+       mux, setup
+   * - lane code register to mapper register
+     - 789 ps
+     - up to 160 um of wire and a 5-to-31 decode
+   * - mapper register to output register
+     - 789 ps
+     - up to 180 um of wire on M5 to M7
+   * - output register to ``dac_cell``
+     - 459 ps
+     - clock to output and a short wire (813.8 − 330 − 25)
+   * - ``duc_data`` to input register
+     - 424 ps
+     - a short wire (813.8 − 365 − 25)
+   * - ``obs_data`` and ``mute`` to input register
+     - 384 ps
+     - a short wire (813.8 − 405 − 25)
+   * - accumulator loop
+     - 789 ps
+     - 24-bit add and saturation
+   * - AXI input to register, register to AXI output
+     - 802 ps
+     - 1627.6 − 800 − 25

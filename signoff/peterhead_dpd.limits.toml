@@ -1,0 +1,91 @@
+kind = "block"
+kit = "asap7"
+
+# planned size is 50,000 cells; this is the ceiling at twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x128 = 2.0
+
+# core clock, 1.2288 GHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8138
+uncertainty_ns = [0.008, 0.025]
+
+# control clock, core clock divided by two
+[[timing.clock]]
+name = ["aclk"]
+modes = ["func"]
+period_ns = 1.6276
+uncertainty_ns = [0.008, 0.025]
+
+# scan shift at 200 MHz on both clocks
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+# upconverter stream
+[[timing.port]]
+name = ["duc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.365]
+
+# observation stream, from a receiver across the die
+[[timing.port]]
+name = ["obs_*"]
+modes = ["func"]
+input_ns = [0.0, 0.405]
+
+# DAC cells
+[[timing.port]]
+name = ["dac_*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+# AXI4-Lite, on the control clock
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
+
+# mute and any other functional port
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.330]
+
+# scan ports and every other port in shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# eight samples per core cycle in the sustained workload
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 8.0
+
+# upconverter input to DAC output, in core cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max = 10
