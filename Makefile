@@ -1,0 +1,53 @@
+TOP := peterhead_dpd
+CORR_WIDTH ?= 8
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl)
+
+SYNTH_DIR := build/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR := build/flow/eqcheck
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+.PHONY: synth counts eqcheck FORCE
+
+# content stamps
+# A stamp is rewritten only when the sum of its inputs changes, so a step reruns
+# on a change of content and not on a newer date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,CORR_WIDTH=$(CORR_WIDTH) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(call synth_step,$(SYNTH_DIR),$(CORR_WIDTH))
+
+# cell counts by unit
+counts: $(SYNTH_DIR)/counts.txt
+
+$(SYNTH_DIR)/counts.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_DIR)/cell_usage.txt tools/counts.tcl,)
+
+$(SYNTH_DIR)/counts.txt: $(SYNTH_DIR)/counts.sha256
+	$(call counts_step,$(SYNTH_DIR))
+
+# equivalence of the synthesized netlist with the rtl
+eqcheck: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference/$(TOP).v tools/eqcheck/run.tcl,$(TOOL_VERSIONS))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	@rm -f $@
+	$(call equiv_step,$(EQUIV_DIR),$(SYNTH_DIR),$(SYNTH_NETLIST))
+	@touch $@
