@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. Each finding below was shown with a
+failing case worked through the plan. A second reading of the plan added R9 to
+R12. Every fix is in the specification (*Peterhead-DPD specification*) and the
+interface document (*Peterhead-DPD interface*), and no requirement was eased.
+
+The last column names the bench run (``+test=NAME`` of the top-level
+testbench) or the flow step that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At D = 3 the residuals of index lanes 5 to 7 came from the observation
+       word eight samples too early, because only the current observation word
+       was rotated. 768 of 2,048 pairs were wrong, 1,792 at D = 4,095.
+     - high
+     - A residual word joins lanes *r* to 7 of one observation word with lanes
+       0 to *r* − 1 of the next. The residual window spans 257 words when *r*
+       is not 0, and ``obs_valid`` is checked over all of them.
+     - ``capture``: snapshots at D = 0, 3, 8 and 4,095 with every index and
+       residual read back and compared with the scoreboard
+   * - R2
+     - 0x0100 to 0x01FF holds 64 words, so 6 of the 70 results had no address.
+     - high
+     - Results at 0x0100 + 4\ *n* over 0x0100 to 0x0217. Other words read as
+       zero.
+     - ``capture``: all 70 results read at their addresses, and one unused word
+   * - R3
+     - The request toggles between the clocks were cleared only by their own
+       domain's reset. ``rst_n`` alone lost a pending table write or replayed
+       the last arm, and the slave kept accepting while the core was in reset.
+     - high
+     - Either reset clears both ends of every handshake, each reset is
+       synchronized into both clocks, the slave accepts nothing while either
+       reset is active, and a transfer cut by a core reset ends with SLVERR.
+     - ``reset_core``, ``reset_ctrl``, ``reset_both``
+   * - R4
+     - A write of only the high half of a table word committed a stale staging
+       register into the low half. A lone low-half write returned OKAY and
+       never reached the SRAM.
+     - medium
+     - No staging register. Every table write is a read-modify-write of the
+       64-bit word in the core domain under ``s_axi_wstrb``, while muted.
+     - ``tables``: single-entry, half-word and byte writes with read-back, and
+       lookups of the updated entries after mute falls
+   * - R5
+     - 0x7FFF + 0x7FFF + 2 overflowed 17 bits and wrapped to negative full
+       scale. A residual of 0x7FFF + 128 wrapped in 16 bits to −128.
+     - medium
+     - The rounding add is 18 bits and the residual rounding 17 bits, with
+       saturation after the shift.
+     - ``lookup_edges`` and ``saturate``; reference model tests
+   * - R6
+     - With results cleared at every snapshot, the 24-bit saturation could
+       never be reached, so its mutants would survive.
+     - medium
+     - Results accumulate over snapshots until firmware clears them.
+     - ``saturate``: extreme residuals over enough snapshots to saturate cell
+       and phase accumulators in both directions
+   * - R7
+     - Ten macros share the width of a 125 um core, and at 33,000 cells each
+       lane channel had to hold 89% of its area in logic and hold buffers.
+     - medium
+     - A west column of about 52 um, stage 5 at the channel mouth below the
+       band, one shared table write bus with its hold delay at the source. The
+       floorplan script states the width budget.
+     - floorplan rules check in CI, and the congestion map of the first placed
+       run
+   * - R8
+     - The tree was to be built to 40 ps of port-register skew and 60 ps of
+       clock slew, equal to the sign-off limits, although a spread balanced at
+       one corner grows by up to 1.7 times at another.
+     - medium
+     - Build targets of 25 ps at SS for port-register groups and 50 ps of
+       leaf slew at TT, read at all three corners.
+     - the clock skew and slew script on the routed database (first full
+       pass)
+   * - R9
+     - Both synchronizers of a reset had asynchronous resets, so ``rst_n``
+       asserted just before an ``aclk`` edge reached the running AXI slave
+       inside its setup window. Some of its flops recorded an accepted write
+       and others cleared, and the master could wait for ever for its
+       response. ``aresetn`` alone could upset a table write in the same way.
+     - high
+     - Each reset enters the other clock domain through two flops without an
+       asynchronous reset, so it is synchronous there. The minimum reset
+       length of 8 core cycles includes these stages.
+     - ``reset_core`` and ``reset_ctrl``: each reset alone asserted at every
+       offset within a transfer between the clocks
+   * - R10
+     - A table write that saw mute high at its start could still be reading or
+       writing its SRAM when the first unmuted word needed the same single
+       port. Either a lane got a wrong correction or the write was lost while
+       returning OKAY.
+     - high
+     - The mute flag of the word in stage 2 decides who owns each table port
+       in every cycle. An access that loses the port changes nothing and
+       returns SLVERR.
+     - ``collisions``: mute falling at every offset of a table write, with
+       every lookup output checked
+   * - R11
+     - Read literally, the capture rule checked ``obs_valid`` in the index
+       window, so a burst whose observation samples arrive *q* words after
+       the first index ended every snapshot with an error.
+     - medium
+     - ``duc_valid`` is checked only in the index window and ``obs_valid``
+       only in the residual window.
+     - ``capture``: a snapshot with the observation stream invalid for the
+       first *q* words, and a ``duc_valid`` gap after the index window
+   * - R12
+     - A reset value of zero in the output registers drove offset-binary code
+       0, negative full scale, on a channel that must be silent, and the
+       previous code for the first index after reset was open.
+     - medium
+     - Every code register, ``dac_cell`` and the previous code reset to
+       mid-scale, and every stage's mute flag to 1.
+     - ``reset_core``: ``dac_cell`` checked during and after the reset, and
+       the first index after it
