@@ -23,8 +23,3 @@ endef
 define equiv_step
 tclsh tools/eqcheck/run.tcl -work $(1) -synth $(2) -netlist $(3) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S)
 endef
-
-# per-unit cell counts of a synthesis folder: $(1) folder
-define counts_step
-tclsh tools/counts.tcl $(1)/cell_usage.txt > $(1)/counts.txt && cat $(1)/counts.txt
-endef
