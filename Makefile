@@ -36,10 +36,11 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 counts: $(SYNTH_DIR)/counts.txt
 
 $(SYNTH_DIR)/counts.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_DIR)/cell_usage.txt tools/counts.tcl,)
+	$(call stamp,$(SYNTH_NETLIST) scripts/cell_counts.tcl,)
 
 $(SYNTH_DIR)/counts.txt: $(SYNTH_DIR)/counts.sha256
-	$(call counts_step,$(SYNTH_DIR))
+	tclsh scripts/cell_counts.tcl $(SYNTH_NETLIST) > $@.new && mv $@.new $@
+	@cat $@
 
 # equivalence of the synthesized netlist with the rtl
 eqcheck: $(EQUIV_DIR)/pass
