@@ -63,7 +63,7 @@ module dpd_core_access (
 
   logic [63:0]  table_word;
   logic [31:0]  table_half;
-  logic [31:0]  merged_half;
+  logic [7:0]   byte_write;
   logic [63:0]  merged_word;
   logic [31:0]  memory_word;
   logic [23:0]  result_word;
@@ -196,17 +196,18 @@ module dpd_core_access (
   assign table_half = half_select ? table_word[63:32] : table_word[31:0];
 
   // byte merge for the write
+  assign byte_write = half_select ? {request_wstrb, 4'b0000} : {4'b0000, request_wstrb};
+
   always_comb begin
-    for (int byte_index = 0; byte_index < 4; byte_index++) begin
-      if (request_wstrb[byte_index]) begin
-        merged_half[8*byte_index +: 8] = request_wdata[8*byte_index +: 8];
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      if (byte_write[byte_index]) begin
+        merged_word[8*byte_index +: 8] = request_wdata[8*(byte_index % 4) +: 8];
       end else begin
-        merged_half[8*byte_index +: 8] = table_half[8*byte_index +: 8];
+        merged_word[8*byte_index +: 8] = table_word[8*byte_index +: 8];
       end
     end
   end
 
-  assign merged_word = half_select ? {merged_half, table_word[31:0]} : {table_word[63:32], merged_half};
   assign merge_load = table_data_cycle & access_write;
 
   dpd_clock_gate u_merge_gate (
