@@ -27,6 +27,15 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
 
+# process wires for the layout estimate
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_256x128.lef]
+read_lef [glob $platform/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef]
+flow_source $platform/setRC.tcl
+
+# paths between registers get 5% more than the sign-off derate, as room for what placement loses
+set_layout_estimate -figures {derate 0.05}
+
 # cells kept out of the netlist
 # The platform's fractional drives and the scan flops are barred as in layout. DFFHQx4 has
 # no scan twin, so flops must map to DFFHQN, which the scan step swaps for SDFH.

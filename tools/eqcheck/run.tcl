@@ -52,9 +52,9 @@ if {$scan} {
     close $channel
 } else {
     file copy $synth/reference/$top.v $work/in/reference.v
+    file copy $synth/reference/$top.v.boxes $work/in/reference.v.boxes
     file copy $netlist $work/in/netlist.v
 }
-file copy $synth/reference/$top.v.boxes $work/in/reference.v.boxes
 file copy $synth/stages $work/in/stages
 
 # job
