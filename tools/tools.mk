@@ -19,6 +19,12 @@ $(SYNTH) tools/synth.tcl -out $(1) -width $(2) -threads $(SYNTH_THREADS) $(RTL_F
   || { tail -n 30 $(1)/synth.log; exit 1; }
 endef
 
+# the equivalence target under the tool's own name too
+.PHONY: eqcheck
+eqcheck: equiv
+
+EQUIV_SCRIPTS := tools/eqcheck/run.tcl
+
 # equivalence of a netlist with the rtl: $(1) work folder, $(2) synthesis folder, $(3) netlist
 define equiv_step
 tclsh tools/eqcheck/run.tcl -work $(1) -synth $(2) -netlist $(3) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S)
