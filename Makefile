@@ -6,13 +6,13 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*
 
 SYNTH_DIR := build/flow/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-EQUIV_DIR := build/flow/eqcheck
+EQUIV_DIR := build/flow/equiv
 
 include tools/tools.mk
 -include flow/flow.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth counts eqcheck FORCE
+.PHONY: synth counts equiv FORCE
 
 # content stamps
 # A stamp is rewritten only when the sum of its inputs changes, so a step reruns
@@ -43,10 +43,10 @@ $(SYNTH_DIR)/counts.txt: $(SYNTH_DIR)/counts.sha256
 	@cat $@
 
 # equivalence of the synthesized netlist with the rtl
-eqcheck: $(EQUIV_DIR)/pass
+equiv: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference/$(TOP).v tools/eqcheck/run.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference/$(TOP).v $(EQUIV_SCRIPTS),$(TOOL_VERSIONS))
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@rm -f $@

@@ -186,6 +186,6 @@ typical-only SRAM views derated by 10%, so every slack above is an estimate.
 Hold was not judged at synthesis beyond noting that the input ports reach
 their first registers with no cell between, which gives -15 ps of hold
 against ideal clocks and leaves hold buffers to layout. The netlist at
-CORR_WIDTH 8 was proved equal to the RTL (``make eqcheck``, 21 s), and the
+CORR_WIDTH 8 was proved equal to the RTL (``make equiv``, 21 s), and the
 early sign-off run on it passed its constraint checks. The widths 2 and 4
 were counted and timed but not proved.
