@@ -29,3 +29,9 @@ EQUIV_SCRIPTS := tools/eqcheck/run.tcl
 define equiv_step
 tclsh tools/eqcheck/run.tcl -work $(1) -synth $(2) -netlist $(3) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S)
 endef
+
+# the same for a layout netlist with stitched scan chains: $(1) work folder, $(2) synthesis folder, $(3) netlist
+define equiv_scan_step
+tclsh tools/eqcheck/run.tcl -scan -work $(1) -synth $(2) -netlist $(3) -width $(CORR_WIDTH) -sources "$(RTL_FILES)" \
+  -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S)
+endef

@@ -34,8 +34,9 @@ set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
 foreach vt {LVT RVT SLVT} {
     lappend libraries {*}[lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib.gz]]
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-lappend libraries $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
 
 # reference and netlist
 if {$scan} {
