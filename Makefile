@@ -7,12 +7,14 @@ SDC_FILES := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*
 SYNTH_DIR := build/flow/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 EQUIV_DIR := build/flow/equiv
+LAYOUT_NETLIST ?= build/flow/detail_place/$(TOP).v
+LAYOUT_EQUIV_DIR := build/flow/equiv_layout
 
 include tools/tools.mk
 -include flow/flow.mk
 
 .DEFAULT_GOAL := synth
-.PHONY: synth counts equiv FORCE
+.PHONY: synth counts equiv equiv_layout FORCE
 
 # content stamps
 # A stamp is rewritten only when the sum of its inputs changes, so a step reruns
@@ -51,4 +53,15 @@ $(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@rm -f $@
 	$(call equiv_step,$(EQUIV_DIR),$(SYNTH_DIR),$(SYNTH_NETLIST))
+	@touch $@
+
+# equivalence of the placed netlist, scan chains stitched, with the rtl
+equiv_layout: $(LAYOUT_EQUIV_DIR)/pass
+
+$(LAYOUT_EQUIV_DIR)/inputs.sha256: $(LAYOUT_NETLIST) FORCE
+	$(call stamp,$(LAYOUT_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPTS),CORR_WIDTH=$(CORR_WIDTH) $(TOOL_VERSIONS))
+
+$(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
+	@rm -f $@
+	$(call equiv_scan_step,$(LAYOUT_EQUIV_DIR),$(SYNTH_DIR),$(LAYOUT_NETLIST))
 	@touch $@
