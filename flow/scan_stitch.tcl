@@ -1,0 +1,149 @@
+source flow/common.tcl
+read_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 16
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return "NULL"
+}
+
+# clock of a flop, through buffers, inverters and clock gates to its port
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set inputs [lmap term [$inst getITerms] {
+            expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}
+        }]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock ni {clk aclk}} {
+        error "scan_stitch: [$inst getName] is clocked by '$clock', not by clk or aclk"
+    }
+    lassign [$inst getLocation] x y
+    dict lappend domains $clock [list $inst $x $y]
+}
+set total [tcl::mathop::+ {*}[lmap {clock flops} $domains { llength $flops }]]
+
+# chains for each clock in proportion to its flops, at least one
+set counts {}
+set given 0
+dict for {clock flops} $domains {
+    set count [expr {max(1, round(double($chain_count) * [llength $flops] / $total))}]
+    dict set counts $clock $count
+    incr given $count
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+dict incr counts $largest [expr {$chain_count - $given}]
+
+# order by location
+# Each clock's flops are walked in a serpentine over horizontal stripes, and the walk is
+# cut into chains of equal length, so that every chain covers one compact stretch.
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set chains {}
+dict for {clock flops} $domains {
+    set stripe [expr {max(round(0.27 * $dbu), round(sqrt(3.0 * $core_area / [llength $flops])))}]
+    set keyed {}
+    foreach flop $flops {
+        lassign $flop inst x y
+        set band [expr {($y - [$core yMin]) / $stripe}]
+        set along [expr {$band % 2 == 0 ? $x : -$x}]
+        lappend keyed [list $band $along $inst]
+    }
+    set walk [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set count [dict get $counts $clock]
+    for {set i 0} {$i < $count} {incr i} {
+        set first [expr {$i * [llength $walk] / $count}]
+        set last [expr {($i + 1) * [llength $walk] / $count - 1}]
+        set chain [lrange $walk $first $last]
+        # a chain ends on no synchronizer's first stage, whose output the crossing check follows
+        if {[string match *_sync.first_stage* [[lindex $chain end] getName]]} {
+            set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+        }
+        lappend chains [list $clock $chain]
+    }
+}
+
+# stitch
+# SDFH has only QN, so the data invert from flop to flop along a chain.
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# the port leaves its placeholder driver, which goes if nothing else reads it
+proc drive_port {name net} {
+    set bterm [$::block findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set loads [lmap term [$old getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        set driver [driver_of $old]
+        if {[llength $loads] || $driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? [$term getNet] : [continue]} }]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $old
+        set old [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+}
+
+set report [open [stage_dir scan_stitch]/chains.tsv w]
+puts $report "chain\tclock\tflops\tfirst\tlast"
+set index 0
+foreach entry $chains {
+    lassign $entry clock chain
+    set previous [port_net "scan_in\[$index\]"]
+    foreach flop $chain {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    drive_port "scan_out\[$index\]" $previous
+    puts $report "$index\t$clock\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
+    puts "scan_stitch: chain $index on $clock, [llength $chain] flops"
+    incr index
+}
+close $report
+
+write_stage scan_stitch
