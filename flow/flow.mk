@@ -1,0 +1,70 @@
+# layout stages, floorplan to detailed placement
+
+FLOW_DIR := build/flow
+LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn place scan_stitch detail_place
+
+# platform and views
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export LIB_FILES := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+
+# design inputs
+export DESIGN_NAME := $(TOP)
+export SYNTH_NETLIST
+export SDC_FILE := constraints/func.sdc
+export FLOORPLAN_SETTINGS := flow/floorplan_settings.tcl
+export DAC_PIN_ORDER := flow/dac_pin_order.tcl
+export FLOW_DIR
+
+.PHONY: $(LAYOUT_STAGES) layout_picture check_floorplan
+
+# inputs of each stage besides its script and flow/common.tcl
+# The settings file is missing only before the first floorplan, which then writes it.
+STAGE_INPUT_floorplan := $(SYNTH_NETLIST) $(wildcard $(FLOORPLAN_SETTINGS))
+STAGE_INPUT_scan_swap := $(FLOW_DIR)/floorplan/$(TOP).odb
+STAGE_INPUT_pins := $(FLOW_DIR)/scan_swap/$(TOP).odb $(DAC_PIN_ORDER)
+STAGE_INPUT_tapcell := $(FLOW_DIR)/pins/$(TOP).odb
+STAGE_INPUT_pdn := $(FLOW_DIR)/tapcell/$(TOP).odb
+STAGE_INPUT_place := $(FLOW_DIR)/pdn/$(TOP).odb $(SDC_FILE)
+STAGE_INPUT_scan_stitch := $(FLOW_DIR)/place/$(TOP).odb
+STAGE_INPUT_detail_place := $(FLOW_DIR)/scan_stitch/$(TOP).odb $(SDC_FILE)
+
+# a stage reruns only when the content of its inputs or the settings above change
+LAYOUT_SETTINGS = $(PNR) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(MAKE_TRACKS) $(SET_RC_TCL) $(DONT_USE_CELLS)
+
+define layout_stage
+$(1): $(FLOW_DIR)/$(1)/$(TOP).odb
+
+$(FLOW_DIR)/$(1)/inputs.sha256: $(STAGE_INPUT_$(1)) FORCE
+	$$(call stamp,$(STAGE_INPUT_$(1)) flow/$(1).tcl flow/common.tcl,$$(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/$(1)/$(TOP).odb: $(FLOW_DIR)/$(1)/inputs.sha256
+	@echo "layout: $(1)"
+	@/usr/bin/time -f "$(1): %e s, peak %M kB" -o $(FLOW_DIR)/$(1)/usage.txt \
+	  $(PNR) -log $(FLOW_DIR)/$(1)/$(1).log flow/$(1).tcl > $(FLOW_DIR)/$(1)/stdout.txt 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/$(1)/stdout.txt; exit 1; }
+	@cat $(FLOW_DIR)/$(1)/usage.txt
+endef
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
+
+# own checks of the placed design
+check_floorplan: $(FLOW_DIR)/detail_place/$(TOP).odb
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/scan_swap/$(TOP).def --placed $(FLOW_DIR)/detail_place/$(TOP).def
+	python3 scripts/slvt_share.py $(FLOW_DIR)/detail_place/$(TOP).def
+
+# picture of the placed design
+LAYOUT_PICTURE := doc/layout.png
+layout_picture: $(LAYOUT_PICTURE)
+
+# Standard cells are drawn only at 1200 pixels or more, so the image is cut to eight colours.
+$(LAYOUT_PICTURE): $(FLOW_DIR)/detail_place/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/detail_place/$(TOP).def PICTURE_FILE=$(FLOW_DIR)/detail_place/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/detail_place/picture.log 2>&1
+	magick $(FLOW_DIR)/detail_place/layout.png -colors 8 $@
