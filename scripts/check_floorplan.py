@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+"""Hold the layout to the floorplan and scan targets of the specification.
+
+    python3 scripts/check_floorplan.py --floorplan build/flow/scan_swap/peterhead_dpd.def \\
+        --placed build/flow/detail_place/peterhead_dpd.def
+
+The floorplan DEF (scan flops in, before taps) gives the utilization. The placed DEF,
+with its scan chains stitched, is checked for everything else, and the flow's scripts for
+their routing layers. Exits 1 on any failure, and on an input that cannot be read.
+"""
+import argparse
+import os
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import dac_order  # noqa: E402
+from def_reader import Design, attach_sizes, plain, read_lef_sizes  # noqa: E402
+
+TARGET_UTILIZATION = 48.0
+UTILIZATION_TOLERANCE = 1.0
+KEEP_OUT_UM = 2.0
+CHAIN_COUNT = 16
+SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+WEST_PORTS = re.compile(r"^(obs_|mute$|s_axi_|clk$|aclk$|rst_n$|aresetn$|scan_)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+CLOCK_PORTS = ("clk", "aclk")
+
+
+class Report:
+    def __init__(self):
+        self.failed = False
+
+    def check(self, title, problems, summary=""):
+        if problems:
+            self.failed = True
+            print(f"FAIL {title}")
+            for problem in problems[:12]:
+                print(f"     {problem}")
+            if len(problems) > 12:
+                print(f"     and {len(problems) - 12} more")
+        else:
+            print(f"pass {title}{': ' + summary if summary else ''}")
+
+
+def macros(design):
+    return {name: c for name, c in design.components.items() if c.master.startswith("fakeram_")}
+
+
+def lane_of(name):
+    match = re.search(r"u_lane(\d+)\.", name)
+    return int(match.group(1)) if match else None
+
+
+def check_outline(design):
+    lx, ly, ux, uy = design.die
+    width, height = ux - lx, uy - ly
+    problems = [] if width == 2 * height else [
+        f"die {design.um(width):.3f} x {design.um(height):.3f} um is not twice as wide as tall"]
+    return problems, f"die {design.um(width):.2f} x {design.um(height):.2f} um"
+
+
+def check_utilization(design, sizes):
+    core = design.core(sizes)
+    core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
+    cells = 0.0
+    for component in design.components.values():
+        if PHYSICAL.match(component.master):
+            continue
+        if component.master.startswith("DFFHQN"):
+            return [f"{component.name} is a {component.master}: the DEF is from before the scan flops"], ""
+        cells += design.um(component.width) * design.um(component.height)
+    utilization = 100 * cells / core_area
+    summary = (f"{utilization:.2f} % ({cells:.1f} um2 of cells and macros in a core of "
+               f"{design.um(core[2] - core[0]):.2f} x {design.um(core[3] - core[1]):.2f} um)")
+    if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+        return [f"utilization {summary}, outside {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE} %"], summary
+    return [], summary
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_keep_outs(design):
+    problems = []
+    rams = macros(design)
+    if len(rams) != 10:
+        problems.append(f"{len(rams)} macros, expected 10")
+    keep_out = round(KEEP_OUT_UM * design.dbu)
+    names = sorted(rams)
+    for i, first in enumerate(names):
+        ram = rams[first]
+        if ram.status not in ("FIXED", "FIRM"):
+            problems.append(f"{first} is {ram.status}, not fixed")
+        if not ram.halo or min(ram.halo) < keep_out:
+            problems.append(f"{first} has keep-out {ram.halo}, less than {KEEP_OUT_UM} um")
+        for second in names[i + 1:]:
+            if overlap(ram.box(), rams[second].box()):
+                problems.append(f"{first} overlaps {second}")
+    zones = [(name, (b[0] - keep_out, b[1] - keep_out, b[2] + keep_out, b[3] + keep_out))
+             for name, b in ((n, r.box()) for n, r in rams.items())]
+    for component in design.components.values():
+        if component.name in rams or component.status == "UNPLACED":
+            continue
+        for name, zone in zones:
+            if overlap(component.box(), zone):
+                problems.append(f"{component.name} lies within {KEEP_OUT_UM} um of {name}")
+    return problems, f"{len(rams)} macros, keep-outs of {KEEP_OUT_UM} um or more, no overlap"
+
+
+def m4_track(design_text):
+    match = re.search(r"TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER M4 ;", design_text)
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+def lef_pin_centre(lef, macro, pin):
+    text = Path(lef).read_text()
+    block = text[text.index(f"MACRO {macro}"):]
+    block = block[block.index(f"PIN {pin}"):]
+    rect = re.search(r"RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+)", block)
+    x1, y1, x2, y2 = (float(v) for v in rect.groups())
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
+def check_macros(design, sizes, lef_dir):
+    problems = []
+    rams = macros(design)
+    core = design.core(sizes)
+    text = Path(design.path).read_text()
+    track = m4_track(text)
+    if track is None:
+        problems.append("no M4 tracks in the DEF")
+    tables = {}
+    captures = {}
+    for name, ram in rams.items():
+        box = ram.box()
+        if not (design.die[0] <= box[0] and box[2] <= design.die[2] and design.die[1] <= box[1] and box[3] <= design.die[3]):
+            problems.append(f"{name} lies outside the die")
+        if core[3] - box[3] >= round(0.048 * design.dbu) or box[3] > core[3]:
+            problems.append(f"{name} top at {design.um(box[3]):.3f} um is not flush with the core top "
+                            f"{design.um(core[3]):.3f} um")
+        if track:
+            _, pin_y = lef_pin_centre(Path(lef_dir) / f"{ram.master}.lef", ram.master, "rd_out[0]")
+            if (box[1] + round(pin_y * design.dbu) - track[0]) % track[1]:
+                problems.append(f"{name} pins are off the M4 tracks")
+        lane = lane_of(name)
+        if ram.master == "fakeram_256x64" and lane is not None:
+            tables[lane] = ram
+        elif ram.master == "fakeram_256x128":
+            captures["index" if "u_index_ram" in name else "residual"] = ram
+    if sorted(tables) != list(range(8)) or sorted(captures) != ["index", "residual"]:
+        return problems + [f"table lanes {sorted(tables)}, capture memories {sorted(captures)}"], ""
+
+    # pins face the channel: MY on the west of a pair, R0 on the east
+    for lane, ram in tables.items():
+        wanted = "MY" if lane % 2 == 0 else "R0"
+        if ram.orient != wanted:
+            problems.append(f"lane {lane} table is {ram.orient}, expected {wanted}")
+    for name, wanted in (("residual", "MY"), ("index", "R0")):
+        if captures[name].orient != wanted:
+            problems.append(f"{name} capture memory is {captures[name].orient}, expected {wanted}")
+    for pair in range(4):
+        west, east = tables[2 * pair].box(), tables[2 * pair + 1].box()
+        if not west[2] < east[0]:
+            problems.append(f"pair {pair}: lane {2 * pair} is not west of lane {2 * pair + 1} with a channel")
+        if pair < 3:
+            following = tables[2 * pair + 2].box()
+            if following[0] != east[2]:
+                problems.append(f"pairs {pair} and {pair + 1} are not back to back "
+                                f"({design.um(following[0] - east[2]):.3f} um apart)")
+    residual, index = captures["residual"].box(), captures["index"].box()
+    if residual[0] != core[0]:
+        problems.append("the residual memory is not against the west edge of the core")
+    if not residual[2] < index[0] <= tables[0].box()[0]:
+        problems.append("the capture memories are not a facing pair west of the table SRAMs")
+    column = design.um(index[2] - core[0])
+    channels = [design.um(tables[2 * p + 1].box()[0] - tables[2 * p].box()[2]) for p in range(4)]
+    summary = (f"west column {column:.2f} um, lane channels {min(channels):.2f} um, "
+               f"tables MY|R0 facing, capture MY|R0 facing, all flush north")
+    return problems, summary
+
+
+def side(design, pin):
+    lx, ly, ux, uy = design.die
+    gaps = {"west": pin.x - lx, "east": ux - pin.x, "south": pin.y - ly, "north": uy - pin.y}
+    return min(gaps, key=gaps.get)
+
+
+def signal_pins(design):
+    return [pin for pin in design.pins.values() if pin.use not in ("POWER", "GROUND")]
+
+
+def check_pins(design, spec):
+    problems = []
+    unplaced = [p.name for p in signal_pins(design) if p.x is None]
+    if unplaced:
+        return [f"{len(unplaced)} pins without a place, such as {unplaced[:3]}"], ""
+    for pin in signal_pins(design):
+        if pin.name.startswith("dac_cell"):
+            wanted = "south"
+        elif pin.name.startswith("duc_"):
+            wanted = "north"
+        elif WEST_PORTS.match(pin.name):
+            wanted = "west"
+        else:
+            problems.append(f"{pin.name} has no side in the specification")
+            continue
+        if side(design, pin) != wanted:
+            problems.append(f"{pin.name} is on the {side(design, pin)} edge, expected {wanted}")
+    middle = (design.die[1] + design.die[3]) / 2
+    if "clk" in design.pins and abs(design.pins["clk"].y - middle) > design.dbu:
+        problems.append(f"clk at y {design.um(design.pins['clk'].y):.2f} um is not at mid-height")
+
+    # dac cells west to east in the table's position order, evenly spaced
+    dac_order.spec = spec
+    order = dac_order.read_order()
+    expected = [f"dac_cell[{8 * position + phase}]" for position in range(len(order)) for phase in range(8)]
+    found = sorted((p for p in design.pins.values() if p.name.startswith("dac_cell")), key=lambda p: p.x)
+    if [p.name for p in found] != expected:
+        first = next((i for i, (a, b) in enumerate(zip([p.name for p in found], expected)) if a != b), len(found))
+        problems.append(f"dac_cell order differs from the table at place {first}: "
+                        f"{found[first].name if first < len(found) else 'none'} where {expected[first] if first < len(expected) else 'none'} belongs")
+    steps = [b.x - a.x for a, b in zip(found, found[1:])]
+    if steps and max(steps) - min(steps) > round(0.1 * design.dbu):
+        problems.append(f"dac_cell pins are not evenly spaced (steps {design.um(min(steps)):.3f} "
+                        f"to {design.um(max(steps)):.3f} um)")
+
+    # each lane's samples above its own channel, lanes west to east
+    tables = {lane_of(n): r for n, r in macros(design).items() if lane_of(n) is not None}
+    centres = []
+    for lane in range(8):
+        if lane not in tables or lane ^ 1 not in tables:
+            problems.append(f"no table SRAM for lane {lane} or its partner")
+            continue
+        pair = sorted((tables[lane].box(), tables[lane ^ 1].box()))
+        low, high = pair[0][2], pair[1][0]
+        xs = [design.pins[f"duc_data[{16 * lane + bit}]"].x for bit in range(16)]
+        outside = [x for x in xs if not low <= x <= high]
+        if outside:
+            problems.append(f"{len(outside)} duc_data pins of lane {lane} are not above its channel")
+        centres.append(sum(xs) / len(xs))
+    if centres != sorted(centres):
+        problems.append("duc_data lanes are not in order west to east")
+    return problems, f"{len(signal_pins(design))} pins on their sides, {len(found)} dac_cell pins in table order"
+
+
+def check_layers(design, flow_dir):
+    problems = []
+    for pin in signal_pins(design):
+        if pin.layer not in SIGNAL_LAYERS:
+            problems.append(f"pin {pin.name} on {pin.layer}")
+    for net, layers in design.net_layers.items():
+        if layers - SIGNAL_LAYERS:
+            problems.append(f"net {net} routed on {sorted(layers - SIGNAL_LAYERS)}")
+    settings = []
+    for script in sorted(Path(flow_dir).glob("*.tcl")):
+        for match in re.finditer(r"set_routing_layers\b[^\n]*-signal\s+M(\d+)-M(\d+)", script.read_text()):
+            settings.append((script.name, int(match.group(1)), int(match.group(2))))
+    if not settings:
+        problems.append(f"no set_routing_layers -signal in {flow_dir}/*.tcl")
+    for script, low, high in settings:
+        if low < 1 or high > 7:
+            problems.append(f"{script} routes signals on M{low} to M{high}")
+    return problems, f"pins and signal nets on M1 to M7, {len(settings)} settings of the flow"
+
+
+def check_scan(design):
+    problems = []
+    loads = {}
+    driver = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            loads.setdefault(net, []).append((inst, pin))
+    pin_net = {}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            pin_net[(inst, pin)] = net
+    for name, pin in design.pins.items():
+        pin_net[("PIN", name)] = pin.net
+    outputs = {"QN", "Q", "Y", "GCLK", "CON", "SN"}
+    for net, terms in design.nets.items():
+        for inst, pin in terms:
+            if inst != "PIN" and pin in outputs:
+                driver[net] = (inst, pin)
+    master = {name: c.master for name, c in design.components.items()}
+
+    def upstream(net, stop_at_gates):
+        """Port reached backwards from a net through buffers, inverters and clock gates."""
+        for _ in range(64):
+            ports = [pin for inst, pin in design.nets.get(net, []) if inst == "PIN"
+                     and design.pins[pin].direction == "INPUT"]
+            if ports:
+                return ports[0]
+            if net not in driver:
+                return None
+            inst, _ = driver[net]
+            cell = master[inst]
+            if cell.startswith("ICG") and stop_at_gates is False:
+                net = pin_net.get((inst, "CLK"))
+            elif PASS_THROUGH.match(cell):
+                net = pin_net.get((inst, "A"))
+            else:
+                return None
+        return None
+
+    flops = {name for name, cell in master.items() if cell.startswith("SDFH")}
+    if not flops:
+        return ["no scan flops"], ""
+    clock_of = {flop: upstream(pin_net.get((flop, "CLK")), False) for flop in flops}
+    for flop in sorted(flops):
+        if upstream(pin_net.get((flop, "SE")), True) != "scan_en":
+            problems.append(f"{flop} SE does not come from scan_en")
+            break
+
+    def next_stops(net):
+        """Scan inputs and output ports reached forwards from a net through buffers and inverters."""
+        stops = []
+        seen = set()
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        stops.append(("PIN", pin))
+                elif pin == "SI":
+                    stops.append((inst, pin))
+                elif PASS_THROUGH.match(master.get(inst, "")) and pin == "A":
+                    pending.append(pin_net.get((inst, "Y")))
+        return stops
+
+    chained = Counter()
+    lengths = []
+    for index in range(CHAIN_COUNT):
+        start = pin_net.get(("PIN", f"scan_in[{index}]"))
+        if start is None:
+            problems.append(f"scan_in[{index}] is missing")
+            continue
+        chain = []
+        net = start
+        while True:
+            stops = next_stops(net)
+            if len(stops) != 1:
+                problems.append(f"chain {index} after {len(chain)} flops reaches {len(stops)} scan inputs or outputs")
+                break
+            inst, pin = stops[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"chain {index} ends at {pin}")
+                break
+            if inst in chain:
+                problems.append(f"chain {index} loops at {inst}")
+                break
+            chain.append(inst)
+            net = pin_net.get((inst, "QN"))
+        if not chain:
+            problems.append(f"chain {index} holds no flops")
+            continue
+        clocks = {clock_of[flop] for flop in chain}
+        if len(clocks) != 1 or not clocks <= set(CLOCK_PORTS):
+            problems.append(f"chain {index} is clocked by {sorted(str(c) for c in clocks)}")
+        if re.search(r"_sync\.first_stage", chain[-1]):
+            problems.append(f"chain {index} ends on a synchronizer's first stage, {chain[-1]}")
+        chained.update(chain)
+        lengths.append((index, clocks.pop() if len(clocks) == 1 else "?", len(chain)))
+    twice = [flop for flop, count in chained.items() if count > 1]
+    if twice:
+        problems.append(f"{len(twice)} flops in more than one chain, such as {twice[0]}")
+    left = flops - set(chained)
+    if left:
+        problems.append(f"{len(left)} scan flops in no chain, such as {sorted(left)[0]}")
+    summary = f"{len(lengths)} chains, " + ", ".join(
+        f"{clock} {min(n for _, c, n in lengths if c == clock)}-{max(n for _, c, n in lengths if c == clock)} flops"
+        for clock in CLOCK_PORTS if any(c == clock for _, c, _ in lengths))
+    return problems, summary
+
+
+def main():
+    root = Path(__file__).resolve().parent.parent
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--floorplan", required=True, help="DEF with the scan flops, before taps")
+    parser.add_argument("--placed", required=True, help="placed DEF with the chains stitched")
+    parser.add_argument("--flow", default=str(root / "flow"))
+    parser.add_argument("--spec", default=str(root / "doc" / "specification.rst"))
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7", "lef"))
+    args = parser.parse_args()
+
+    try:
+        sizes = read_lef_sizes(sorted(Path(args.lef_dir).glob("*.lef")))
+        floorplan = Design(args.floorplan)
+        placed = Design(args.placed)
+        attach_sizes(floorplan, sizes)
+        attach_sizes(placed, sizes)
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"FAIL cannot read the layout: {error}")
+        return 1
+    if not Path(args.spec).is_file():
+        print(f"FAIL cannot read {args.spec}")
+        return 1
+
+    report = Report()
+    report.check("outline", *check_outline(placed))
+    report.check("utilization at floorplan", *check_utilization(floorplan, sizes))
+    report.check("macro keep-outs", *check_keep_outs(placed))
+    report.check("macro places and orientation", *check_macros(placed, sizes, args.lef_dir))
+    report.check("pin sides and order", *check_pins(placed, Path(args.spec)))
+    report.check("routing layers", *check_layers(placed, args.flow))
+    report.check("scan chains", *check_scan(placed))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
