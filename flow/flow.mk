@@ -67,4 +67,4 @@ layout_picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(FLOW_DIR)/detail_place/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/detail_place/$(TOP).def PICTURE_FILE=$(FLOW_DIR)/detail_place/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/detail_place/picture.log 2>&1
-	magick $(FLOW_DIR)/detail_place/layout.png -colors 8 $@
+	magick $(FLOW_DIR)/detail_place/layout.png -colors 8 -strip $@
