@@ -28,6 +28,31 @@ proc read_constraints {} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# worst and total negative setup slack of each clock, from its failing ends
+proc report_clock_slack {dir} {
+    set report [open $dir/timing.rpt w]
+    foreach clock {clk aclk} {
+        set ends $dir/ends_$clock.rpt
+        report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0 > $ends
+        set worst 0.0
+        set total 0.0
+        set failing 0
+        set text [open $ends]
+        foreach line [split [read $text] "\n"] {
+            if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+                set total [expr {$total + $slack}]
+                set worst [expr {min($worst, $slack)}]
+                incr failing
+            }
+        }
+        close $text
+        set line [format "%s: wns %.1f ps, tns %.1f ps, %d failing ends" $clock $worst $total $failing]
+        puts $report $line
+        puts $line
+    }
+    close $report
+}
+
 # scan twin of a plain flop: DFFHQNxN to SDFHxN of the same threshold
 proc scan_twin {master} {
     if {![regexp {^DFFHQN(x[123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} {

@@ -14,28 +14,11 @@ detailed_placement
 improve_placement
 check_placement
 
-# timing at the slow corner
+# timing at the slow corner, on global routes
 set dir [stage_dir detail_place]
-estimate_parasitics -placement
-set report [open $dir/timing.rpt w]
-foreach clock {clk aclk} {
-    set ends $dir/ends_$clock.rpt
-    report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0 > $ends
-    set worst 0.0
-    set total 0.0
-    set failing 0
-    set text [open $ends]
-    foreach line [split [read $text] "\n"] {
-        if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
-            set total [expr {$total + $slack}]
-            set worst [expr {min($worst, $slack)}]
-            incr failing
-        }
-    }
-    close $text
-    puts $report [format "%s: wns %.1f ps, tns %.1f ps, %d failing ends" $clock $worst $total $failing]
-}
-close $report
+global_route -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_clock_slack $dir
 report_wns >> $dir/timing.rpt
 report_tns >> $dir/timing.rpt
 report_checks -path_delay max -group_path_count 5 -fields {cap fanout slew} -digits 1 >> $dir/timing.rpt
@@ -43,7 +26,6 @@ report_checks -path_delay max -path_group clk -format end -group_path_count 40 >
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $dir/timing.rpt
 
 # congestion and density
-global_route -allow_congestion -verbose
 set summary [write_congestion_map $dir/congestion.csv]
 set core [$block getCoreArea]
 set cell_area 0.0

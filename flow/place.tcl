@@ -73,8 +73,9 @@ set dir [stage_dir place]
 global_route -allow_congestion -verbose
 write_congestion_map $dir/congestion.csv
 
+# timing on the global routes
 estimate_parasitics -global_routing
-report_wns > $dir/timing.rpt
-report_tns >> $dir/timing.rpt
+report_clock_slack $dir
+report_checks -path_delay max -group_path_count 5 -fields {cap fanout slew} -digits 1 >> $dir/timing.rpt
 
 write_stage place
