@@ -8,10 +8,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap pitches, from the static drop estimated after placement
-# At an M5 pitch of 7.2 or 10.8 um some rows of a lane channel (9.4 um of rows) reached
-# a strap of only one net, and VSS dropped 2.4 % at 0.25 activity. At 5.4 um every channel
-# has both nets on both sides and the worst drop is 1.1 %. M6 and M8 at 21.6 um let VDD
-# drop 4.3 %, so they stay at 10.8 um.
+# The keep-outs remove the straps along a channel's edges, so at M5 pitches of 10.8 and
+# 7.2 um the rows of a lane channel (9.4 um wide) were fed from one side, and VSS dropped
+# 1.8 % and 2.4 % at the top of a channel at 0.25 activity. At 5.4 um every channel has
+# both nets inside it and the worst drop is 1.1 %. M6 and M8 at 21.6 um let VDD drop
+# 4.3 %, so they stay at 10.8 um.
 set m5_pitch 5.4
 set m6_pitch 10.8
 set m9_pitch 21.6
