@@ -60,7 +60,8 @@ global_placement -timing_driven -density $density
 # The detailed placement that follows makes these places legal.
 foreach name $dac_ports {
     set pin_x [lindex [[$block findBTerm $name] getFirstPinLocation] 1]
-    set row [expr {[lsearch $dac_ports $name] % 2}]
+    regexp {\[(\d+)\]} $name -> bit
+    set row [expr {$bit % 2}]
     foreach inst [output_cells $name] {
         set width [[$inst getMaster] getWidth]
         set level [expr {[[$inst getMaster] isSequential] ? $row : $row + 2}]

@@ -68,7 +68,7 @@ over the bank.
    * - 5.4 um (kept)
      - 10.8 um (kept)
      - 0.81%
-     - 1.09%
+     - 1.07%
 
 Every pitch was placed and analysed in full. The kept grid leaves the drop
 at about a third of the 3% limit, which covers a busier workload than the
@@ -78,11 +78,11 @@ Placement
 ---------
 
 Global placement at a density of 0.60 left no tile of the congestion map
-(4 x 4 gcells, about 2.3 um) over capacity. The busiest, 89%, lie over the
+(4 x 4 gcells, about 2.3 um) over capacity. The busiest, 88%, lie over the
 south-west corner of the index memory, where the capture channel's wires turn
-east; the router's own figure is 122% of easy capacity at (46.7, 38.8) um,
-with 0.5% of the die over 100%. The density was kept. The DAC output
-registers end 2.1 to 6.7 um from their pins. The placer packed the logic
+east. The router's own figure is 121% of easy capacity at its tightest, at
+the mouth of the third lane channel, with 0.6% of the die over 100%. The density was kept. The DAC output
+registers end 2.1 to 7.2 um from their pins. The placer packed the logic
 into the western two thirds of the core (under 2% of the cell area lies east
 of x = 175 um) and left the channel of lanes 6 and 7 nearly empty. The read
 data of lanes 2 to 5 reach their loads within 8 um (median, in x), those of
@@ -97,11 +97,11 @@ keeps 105 ps.
      - Global placement
      - Detailed placement, on global routes
    * - ``clk``
-     - WNS -7.9 ps, TNS -7.9 ps, one end
-     - worst slack +18.6 ps, no failing end
+     - WNS -8.4 ps, TNS -8.4 ps, one end
+     - worst slack +19.8 ps, no failing end
    * - ``aclk``
      - no failing end
-     - worst slack +290.8 ps
+     - worst slack +290.6 ps
 
 At global placement the only failing end is an east-bank ``cell_increment``
 register. Its path starts at a ``cell_mask`` register that drives eight loads
@@ -128,7 +128,7 @@ Stages
      - 1.1
      - 240
    * - pins
-     - 1.3
+     - 1.2
      - 235
    * - tapcell
      - 1.1
@@ -137,14 +137,14 @@ Stages
      - 1.8
      - 279
    * - place
-     - 11.2
-     - 607
+     - 11.7
+     - 609
    * - scan_stitch
-     - 1.4
-     - 307
+     - 1.3
+     - 308
    * - detail_place
-     - 8.4
-     - 638
+     - 8.8
+     - 636
 
 Other results
 -------------
