@@ -65,3 +65,30 @@ $(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 	@rm -f $@
 	$(call equiv_scan_step,$(LAYOUT_EQUIV_DIR),$(SYNTH_DIR),$(LAYOUT_NETLIST))
 	@touch $@
+
+# continuous integration
+# The function checks, the layout flow through detailed placement with its gates,
+# equivalence of the placed netlist, the early sign-off run on the placed DEF and
+# the floorplan rules, each reported on its own by scripts/run_steps.sh.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS ?= 8
+CI_DIR := build/ci
+CI_STEPS := model_tests function_checks detail_place equiv_layout early_signoff check_floorplan
+
+.PHONY: ci $(filter-out detail_place equiv_layout check_floorplan,$(CI_STEPS))
+
+ci:
+	scripts/run_steps.sh $(CI_STEPS)
+
+model_tests:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model
+
+function_checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+
+early_signoff: $(FLOW_DIR)/detail_place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place/$(TOP).def --out $(CI_DIR)/early
+
+# the placed netlist is written by the detailed placement stage
+build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
+	@test -f $@

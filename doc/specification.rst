@@ -451,6 +451,11 @@ cells of the scan-replaced netlist and the ten macros fill 48% of the core
 area. The outline is set from the count of the first synthesis and is frozen
 with the RTL.
 
+The trial synthesis at ``CORR_WIDTH`` 8 gave 31,007 cells, 5,055 um2 with scan
+flops, against the 50,000 cells of the first estimate. With 8,427 um2 of
+macros by their LEF outlines, 48% utilization needs a core of 28,100 um2. The
+core is 239.22 x 117.45 um (435 rows) inside a die of 243.54 x 121.77 um.
+
 .. list-table::
    :header-rows: 1
 

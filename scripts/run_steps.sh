@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# runs each make target given, goes on after a failure, and ends with a count
+set -u
+passed=0
+failed=0
+failures=()
+for target in "$@"; do
+    echo "=== $target"
+    start=$(date +%s)
+    if make --no-print-directory "$target"; then
+        passed=$((passed + 1))
+        echo "=== $target passed in $(( $(date +%s) - start )) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$target")
+        echo "=== $target FAILED after $(( $(date +%s) - start )) s"
+    fi
+done
+[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
