@@ -22,10 +22,131 @@ proc write_stage {stage} {
     write_def $dir/$::design.def
 }
 
+# The timer only warns when a name in the SDC matches nothing, so the warnings of the read
+# are caught and any such name stops the stage.
 proc read_constraints {} {
-    read_sdc $::env(SDC_FILE)
+    utl::teeStringBegin
+    set failed [catch {read_sdc $::env(SDC_FILE)} message]
+    set text [utl::teeStringEnd]
+    if {$failed} {
+        error $message
+    }
+    set unmatched [regexp -all -inline -line {^.*WARNING STA-\d+\].* not found.*$} $text]
+    if {[llength $unmatched]} {
+        error "constraints: [llength $unmatched] names match nothing in $::env(SDC_FILE), such as [lindex $unmatched 0]"
+    }
     source $::env(SET_RC_TCL)
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ci gates
+# An endpoint, port or clock pin that the timer lists as unconstrained fails, unless a path
+# with a requirement (set_max_delay on the resets) reaches it. Scan inputs are left out
+# until the chains are stitched.
+proc check_constrained {} {
+    with_output_to_variable text {check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops}
+    set loose {}
+    set kind ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: (.*)$} $line -> kind]} {
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {[regexp {/SI$} $name] && [[[ord::get_db_block] findITerm $name] getNet] eq "NULL"} {
+            continue
+        }
+        if {[string match "*input ports*" $kind]} {
+            set paths [find_timing_paths -from [get_ports $name] -path_delay max]
+        } elseif {[string match "*output ports*" $kind]} {
+            set paths [find_timing_paths -to [get_ports $name] -path_delay max]
+        } elseif {[string match "*unconstrained endpoints*" $kind]} {
+            set object [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
+            set paths [find_timing_paths -to $object -path_delay max]
+        } else {
+            set paths {}
+        }
+        if {![llength $paths]} {
+            lappend loose "$name ($kind)"
+        }
+    }
+    if {[llength $loose]} {
+        error "constraints: [llength $loose] unconstrained, such as [lrange $loose 0 2]"
+    }
+}
+
+# Every macro lies inside the core, overlaps no other, keeps its planned orientation, is
+# fixed, and has its M4 pins on M4 tracks.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set tech [[ord::get_db] getTech]
+    set grid [$tech getManufacturingGrid]
+    set tracks [lsort -integer -unique [[$block findTrackGrid [$tech findLayer M4]] getGridY]]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend faults "$name is [$inst getOrient], not R0 or MY"
+        }
+        foreach other $boxes {
+            lassign $other other_name other_box
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name $box]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin [$iterm getBBox]
+            set middle [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {[lsearch -sorted -integer $tracks $middle] < 0} {
+                lappend faults "$name/[[$iterm getMTerm] getName] lies off the M4 tracks"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "macros: [llength $faults] faults, such as [lrange $faults 0 2]"
+    }
+}
+
+# Both grids are whole and every supply pin of every instance is on a net. Before the cells
+# are legal the grid is checked as at the floorplan (-floorplanning).
+proc check_supplies {args} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$args
+    }
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "supplies: [llength $loose] supply pins on no net, such as [lrange $loose 0 2]"
+    }
 }
 
 # worst and total negative setup slack of each clock, from its failing ends

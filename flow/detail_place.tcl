@@ -12,7 +12,13 @@ repair_design
 # legal placement
 detailed_placement
 improve_placement
-check_placement
+check_placement -verbose
+
+# ci gates, with the repair buffers on the supplies
+global_connect
+check_constrained
+check_macros
+check_supplies
 
 # timing at the slow corner, on global routes
 set dir [stage_dir detail_place]

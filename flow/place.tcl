@@ -79,4 +79,9 @@ estimate_parasitics -global_routing
 report_clock_slack $dir
 report_checks -path_delay max -group_path_count 5 -fields {cap fanout slew} -digits 1 >> $dir/timing.rpt
 
+# ci gates
+check_constrained
+check_macros
+check_supplies -floorplanning
+
 write_stage place
