@@ -92,3 +92,5 @@ early_signoff: $(FLOW_DIR)/detail_place/$(TOP).odb
 # the placed netlist is written by the detailed placement stage
 build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 	@test -f $@
+
+-include tools/sim.mk
