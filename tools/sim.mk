@@ -1,0 +1,48 @@
+# simulator commands for the scan shift and reset checks
+
+SIM_THREADS := 4
+SIM_FLAGS := --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_GATE_FLAGS := -nospecify
+
+CHECKS_DIR := build/own_checks
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+MACRO_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+ICG_MODEL := tb/models/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: scan_shift xcheck
+
+$(CELL_MODELS): scripts/sim_cell_models.tcl $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
+	@mkdir -p $(@D)
+	tclsh scripts/sim_cell_models.tcl $@
+
+# one run: $(1) bench top, $(2) log, $(3) sources and plusargs, $(4) the bench's closing line on a pass
+# A run that exits 0 without that line has not checked anything, so it fails.
+define sim_check
+$(SIM) sim --top $(1) $(SIM_FLAGS) $(3) > $(2) 2>&1; status=$$?; cat $(2); \
+  if [ $$status -ne 0 ]; then exit $$status; fi; \
+  grep -q '$(4)' $(2) || { echo "$(1): no result in $(2)"; exit 1; }
+endef
+
+# scan shift through every chain of a layout netlist
+SCAN_STAGE ?= detail_place
+SCAN_NETLIST ?= $(FLOW_DIR)/$(SCAN_STAGE)/$(TOP).v
+SCAN_DEF ?= $(FLOW_DIR)/$(SCAN_STAGE)/$(TOP).def
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+
+scan_shift: $(FLOW_DIR)/$(SCAN_STAGE)/$(TOP).odb $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	tclsh tests/scan/scan_chains.tcl $(SCAN_DEF) $(SCAN_DIR)/chains.tsv
+	$(call sim_check,scan_shift_tb,$(SCAN_DIR)/sim.log,$(SIM_GATE_FLAGS) --timescale 1ns/1ps \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.tsv,^scan_shift: .* 0 failing$$)
+
+# four-state reset check of the rtl and of the synthesized netlist
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_PASS := ^xcheck: 0 unknown values, 0 other failures$$
+
+xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(XCHECK_DIR)
+	$(call sim_check,xcheck_tb,$(XCHECK_DIR)/rtl.log,--timescale 1ps/100fs \
+	  $(RTL_FILES) $(ICG_MODEL) $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS))
+	$(if $(XCHECK_NETLIST),$(call sim_check,xcheck_tb,$(XCHECK_DIR)/netlist.log,$(SIM_GATE_FLAGS) --timescale 1ps/100fs \
+	  $(CELL_MODELS) $(MACRO_MODELS) rtl/dpd_dac_order_pkg.sv $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS)))
