@@ -28,12 +28,24 @@
   "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "peterhead_dpd_tb",
-    "files": ["tb/peterhead_dpd_tb.sv"],
+    "files": ["tb/peterhead_dpd_tb_pkg.sv", "tb/peterhead_dpd_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=lookup_edges",
+      "+test=tables",
+      "+test=capture +delays=0,3",
+      "+test=capture +delays=8,4095",
+      "+test=capture_errors",
+      "+test=saturate",
+      "+test=collisions",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
