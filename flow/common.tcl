@@ -1,9 +1,20 @@
 set design $::env(DESIGN_NAME)
 set flow_dir $::env(FLOW_DIR)
 
-# slow corner views, all three thresholds
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# slow corner views, all three thresholds, and the fast ones in stages that repair hold
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    set corners {}
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 proc stage_dir {stage} {
@@ -42,7 +53,8 @@ proc read_constraints {} {
 # ci gates
 # An endpoint, port or clock pin that the timer lists as unconstrained fails, unless a path
 # with a requirement (set_max_delay on the resets) reaches it. Scan inputs are left out
-# until the chains are stitched.
+# until the chains are stitched, and inputs that nothing reads (the low AXI address bits)
+# always.
 proc check_constrained {} {
     with_output_to_variable text {check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops}
     set loose {}
@@ -56,6 +68,10 @@ proc check_constrained {} {
             continue
         }
         if {[regexp {/SI$} $name] && [[[ord::get_db_block] findITerm $name] getNet] eq "NULL"} {
+            continue
+        }
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} {
             continue
         }
         if {[string match "*input ports*" $kind]} {
@@ -149,27 +165,42 @@ proc check_supplies {args} {
     }
 }
 
-# worst and total negative setup slack of each clock, from its failing ends
-proc report_clock_slack {dir} {
+# worst and total negative slack of each clock, from its failing ends
+# Setup is reported by default, hold with sides {max min}, and each corner alone where
+# the stage has several.
+proc report_clock_slack {dir {sides max}} {
     set report [open $dir/timing.rpt w]
-    foreach clock {clk aclk} {
-        set ends $dir/ends_$clock.rpt
-        report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 -slack_max 0 > $ends
-        set worst 0.0
-        set total 0.0
-        set failing 0
-        set text [open $ends]
-        foreach line [split [read $text] "\n"] {
-            if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
-                set total [expr {$total + $slack}]
-                set worst [expr {min($worst, $slack)}]
-                incr failing
+    foreach side $sides {
+        foreach corner [expr {[llength $::corners] ? $::corners : {{}}}] {
+            foreach clock {clk aclk} {
+                set label [string trim "$clock $corner [expr {$side eq "max" ? "" : "hold"}]"]
+                set ends $dir/ends_[string map {" " _} $label].rpt
+                set options [list -path_delay $side -path_group $clock]
+                if {$corner ne ""} {
+                    lappend options -corner $corner
+                }
+                report_checks {*}$options -format end -group_path_count 1000000 -slack_max 0 > $ends
+                set worst 0.0
+                set total 0.0
+                set failing 0
+                set text [open $ends]
+                foreach line [split [read $text] "\n"] {
+                    if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack]} {
+                        set total [expr {$total + $slack}]
+                        set worst [expr {min($worst, $slack)}]
+                        incr failing
+                    }
+                }
+                close $text
+                set slack ""
+                foreach path [find_timing_paths {*}$options] {
+                    set slack [format ", worst slack %.1f ps" [sta::time_sta_ui [$path slack]]]
+                }
+                set line [format "%s: wns %.1f ps, tns %.1f ps, %d failing ends%s" $label $worst $total $failing $slack]
+                puts $report $line
+                puts $line
             }
         }
-        close $text
-        set line [format "%s: wns %.1f ps, tns %.1f ps, %d failing ends" $clock $worst $total $failing]
-        puts $report $line
-        puts $line
     }
     close $report
 }

@@ -1,15 +1,20 @@
-# layout stages, floorplan to detailed placement
+# layout stages, floorplan to clock tree
 
 FLOW_DIR := build/flow
-LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn place scan_stitch detail_place
+LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn place scan_stitch detail_place cts
 
 # platform and views
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export ADDITIONAL_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export LIB_FILES := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+# Liberty of one corner, all three thresholds; the SRAMs have a typical view only, read at every corner
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach part,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(part))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export LIB_FILES := $(call corner_libs,SS)
+export FAST_LIB_FILES := $(call corner_libs,FF)
+export TYPICAL_LIB_FILES := $(call corner_libs,TT)
 export MAKE_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
@@ -34,9 +39,11 @@ STAGE_INPUT_pdn := $(FLOW_DIR)/tapcell/$(TOP).odb
 STAGE_INPUT_place := $(FLOW_DIR)/pdn/$(TOP).odb $(SDC_FILE)
 STAGE_INPUT_scan_stitch := $(FLOW_DIR)/place/$(TOP).odb
 STAGE_INPUT_detail_place := $(FLOW_DIR)/scan_stitch/$(TOP).odb $(SDC_FILE)
+STAGE_INPUT_cts := $(FLOW_DIR)/detail_place/$(TOP).odb $(SDC_FILE)
 
-# a stage reruns only when the content of its inputs or the settings above change
-LAYOUT_SETTINGS = $(PNR) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(MAKE_TRACKS) $(SET_RC_TCL) $(DONT_USE_CELLS)
+# a stage reruns only when the content of its inputs or the settings above change, not on
+# another thread count (routing may run with PNR_THREADS=8)
+LAYOUT_SETTINGS = $(subst -threads $(PNR_THREADS),,$(PNR)) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES) $(FAST_LIB_FILES) $(MAKE_TRACKS) $(SET_RC_TCL) $(DONT_USE_CELLS)
 
 define layout_stage
 $(1): $(FLOW_DIR)/$(1)/$(TOP).odb
@@ -68,3 +75,4 @@ $(LAYOUT_PICTURE): $(FLOW_DIR)/detail_place/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/detail_place/$(TOP).def PICTURE_FILE=$(FLOW_DIR)/detail_place/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/detail_place/picture.log 2>&1
 	magick $(FLOW_DIR)/detail_place/layout.png -colors 8 -strip $@
+

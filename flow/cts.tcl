@@ -1,0 +1,139 @@
+set corners {slow fast}
+source flow/common.tcl
+read_stage detail_place
+read_constraints
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# clock wires
+# The platform prices clock wires at 51 ohm/um and M5 has 19, so the tree is estimated on M5,
+# where its trunks are routed, to avoid buffering it for wires that are slower than built.
+set_wire_rc -clock -layer M5
+
+# srams off the tree
+# The tree builder gives macros a tree of their own, which clocked them well before the
+# registers. Each SRAM's clock pin leaves its net here, and once the tree stands it gets a
+# buffer of its own, driven from the branch of the register leaf nearest to its pin and
+# placed halfway between, since its 25 fF on a register leaf would slow that leaf by some 40 ps.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set sinks [lmap term [[$pin getNet] getITerms] {
+        set master [[$term getInst] getMaster]
+        expr {[$master isSequential] && ![string match ICG* [$master getName]] && [[$term getMTerm] getName] eq "CLK" ? $term : [continue]}
+    }]
+    lappend srams [list $pin $sinks]
+    $pin disconnect
+}
+
+# both trees
+# clk spans the die and aclk its western registers. The skew bound keeps the builder from
+# spending skew on timing, which would move the port registers off their mean arrival. Trunks
+# without repeaters every 60 um reached 106 ps of slew at the far end.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 20 \
+    -distance_between_buffers 60 \
+    -max_slew 45
+
+# srams on a leaf of their own
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    error "cts: [$net getName] has no driver"
+}
+set index 0
+foreach entry $srams {
+    lassign $entry pin sinks
+    set box [$pin getBBox]
+    set best ""
+    foreach term $sinks {
+        set leaf [[driver_of [$term getNet]] getInst]
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $leaf]
+        }
+    }
+    set leaf [lindex $best 1]
+    set branch [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lassign [$leaf getLocation] x y
+    $buffer setLocation [expr {($x + [$box xMin]) / 2}] [expr {($y + [$box yMin]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on %s, beside %s, %.1f um from its pin" [[$pin getInst] getName] [$net getName] [$leaf getName] \
+        [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# aclk delayed to the mean arrival of clk
+# The small aclk tree ends some 200 ps before clk's, and every crossing between the two
+# would carry that as skew. Buffers by the aclk pin, ahead of its tree, close the gap at SS
+# to within half a buffer. The aim is 30 ps before clk's estimated mean: routed and extracted,
+# clk's tree came out 38 ps earlier than its estimate here, on global routes too, and the
+# chain of cells 9 ps earlier, which left aclk 32 ps late.
+set target [expr {[mean_clock_arrival clk slow] - 30.0}]
+set port [$block findBTerm aclk]
+lassign [$port getFirstPinLocation] found x y
+set location [list [expr {double($x) / [$block getDbUnitsPerMicron] + 3.0}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+set gap [expr {$target - [mean_clock_arrival aclk slow]}]
+set step $gap
+set count 0
+while {$gap > $step / 2} {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+        -buffer_name aclk_delay -net_name aclk_delay
+    estimate_parasitics -placement
+    set left [expr {$target - [mean_clock_arrival aclk slow]}]
+    set step [expr {$gap - $left}]
+    set gap $left
+    incr count
+}
+puts [format "cts: %d buffers ahead of the aclk tree, mean arrival %.1f ps after clk's at SS" $count [expr {-$gap - 30.0}]]
+
+# setup, then hold at both corners
+# The SRAM inputs need 50 ps of hold at every corner. The margin covers the step from
+# estimated to extracted wires.
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+check_constrained
+check_macros
+check_supplies
+
+# timing at both corners
+set dir [stage_dir cts]
+estimate_parasitics -placement
+report_clock_slack $dir {max min}
+foreach corner $corners {
+    report_clock_skew -corner $corner >> $dir/timing.rpt
+    report_clock_latency -corner $corner >> $dir/timing.rpt
+}
+report_checks -path_delay max -group_path_count 5 -fields {cap fanout slew} -digits 1 >> $dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {cap fanout slew} -digits 1 >> $dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $dir/timing.rpt
+report_cell_usage > $dir/cells.rpt
+
+write_stage cts
