@@ -1,7 +1,7 @@
-# layout stages, floorplan to clock tree
+# layout stages, floorplan to gds
 
 FLOW_DIR := build/flow
-LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn place scan_stitch detail_place cts
+LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn place scan_stitch detail_place cts route
 
 # platform and views
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -40,6 +40,7 @@ STAGE_INPUT_place := $(FLOW_DIR)/pdn/$(TOP).odb $(SDC_FILE)
 STAGE_INPUT_scan_stitch := $(FLOW_DIR)/place/$(TOP).odb
 STAGE_INPUT_detail_place := $(FLOW_DIR)/scan_stitch/$(TOP).odb $(SDC_FILE)
 STAGE_INPUT_cts := $(FLOW_DIR)/detail_place/$(TOP).odb $(SDC_FILE)
+STAGE_INPUT_route := $(FLOW_DIR)/cts/$(TOP).odb $(SDC_FILE)
 
 # a stage reruns only when the content of its inputs or the settings above change, not on
 # another thread count (routing may run with PNR_THREADS=8)
@@ -76,3 +77,30 @@ $(LAYOUT_PICTURE): $(FLOW_DIR)/detail_place/$(TOP).odb flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/detail_place/picture.log 2>&1
 	magick $(FLOW_DIR)/detail_place/layout.png -colors 8 -strip $@
 
+# gds of the routed layout, with the kit's cell layouts; the SRAMs have an abstract only
+GDS_DIR := $(FLOW_DIR)/gds
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+.PHONY: gds
+gds: $(GDS_DIR)/$(TOP).gds
+
+$(GDS_DIR)/inputs.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
+	$(call stamp,$(FLOW_DIR)/route/$(TOP).def flow/gds.py $(GDS_CELLS) $(GDS_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),)
+
+$(GDS_DIR)/$(TOP).gds: $(GDS_DIR)/inputs.sha256
+	@echo "layout: gds"
+	@/usr/bin/time -f "gds: %e s, peak %M kB" -o $(GDS_DIR)/usage.txt \
+	  klayout -zz -r flow/gds.py -rd design=$(TOP) -rd def=$(FLOW_DIR)/route/$(TOP).def -rd out=$@ -rd tech=$(GDS_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="fakeram_.*" \
+	  > $(GDS_DIR)/gds.log 2>&1 || { tail -n 20 $(GDS_DIR)/gds.log; exit 1; }
+	@cat $(GDS_DIR)/usage.txt
+
+# picture of the routed design
+ROUTED_PICTURE := doc/layout_routed.png
+.PHONY: layout_picture_routed
+layout_picture_routed: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FLOW_DIR)/route/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/route/$(TOP).def PICTURE_FILE=$(FLOW_DIR)/route/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/route/picture.log 2>&1
+	magick $(FLOW_DIR)/route/layout.png -colors 8 -strip $@
