@@ -95,6 +95,35 @@ $(GDS_DIR)/$(TOP).gds: $(GDS_DIR)/inputs.sha256
 	  > $(GDS_DIR)/gds.log 2>&1 || { tail -n 20 $(GDS_DIR)/gds.log; exit 1; }
 	@cat $(GDS_DIR)/usage.txt
 
+# clock arrival and slew on the routed layout, each mode at each corner
+# A report that fails still leaves its text, and pass is written only when all have passed.
+CLOCK_REPORT_DIR := $(FLOW_DIR)/clock_report
+CLOCK_CASES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
+CLOCK_LIBS_SS = $(LIB_FILES)
+CLOCK_LIBS_TT = $(TYPICAL_LIB_FILES)
+CLOCK_LIBS_FF = $(FAST_LIB_FILES)
+.PHONY: clock_report
+clock_report: $(CLOCK_REPORT_DIR)/pass
+
+$(CLOCK_REPORT_DIR)/inputs.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
+	$(call stamp,$(FLOW_DIR)/route/$(TOP).def $(FLOW_DIR)/route/$(TOP).spef scripts/clock_report.tcl $(SDC_FILES),$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES))
+
+$(CLOCK_REPORT_DIR)/%.txt: $(CLOCK_REPORT_DIR)/inputs.sha256
+	@echo "clock report: $*"
+	@CLOCK_DEF=$(FLOW_DIR)/route/$(TOP).def CLOCK_SPEF=$(FLOW_DIR)/route/$(TOP).spef \
+	  CLOCK_LIBS="$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))" CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
+	  CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CLOCK_REPORT=$@ \
+	  openroad -exit -no_splash scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1; \
+	  echo $$? > $(CLOCK_REPORT_DIR)/$*.status
+
+$(CLOCK_REPORT_DIR)/pass: $(foreach case,$(CLOCK_CASES),$(CLOCK_REPORT_DIR)/$(case).txt)
+	@rm -f $@
+	@for case in $(CLOCK_CASES); do \
+	  grep -h -E "FAIL|over target|clock report:" $(CLOCK_REPORT_DIR)/$$case.txt | sed "s/^/$$case: /"; \
+	done
+	@for case in $(CLOCK_CASES); do test "$$(cat $(CLOCK_REPORT_DIR)/$$case.status)" = 0 || exit 1; done
+	@touch $@
+
 # picture of the routed design
 ROUTED_PICTURE := doc/layout_routed.png
 .PHONY: layout_picture_routed

@@ -1,0 +1,242 @@
+# Clock arrival and slew of the built tree, one corner and one mode a session.
+#
+#   openroad -exit -no_splash scripts/clock_report.tcl
+#
+# Reads from the environment: CLOCK_DEF (placed or routed DEF), CLOCK_SPEF (extracted
+# parasitics; estimated from the placement when empty), CLOCK_LIBS, CLOCK_CORNER (SS, TT or
+# FF), CLOCK_MODE and CLOCK_SDC, CLOCK_REPORT (output file), and the limits CLOCK_PORT_SKEW_PCT
+# (5, the share of each clock's period by which a port register may stand off the clock's
+# mean arrival), CLOCK_SLEW_PS (60, at TT) and the build targets CLOCK_GROUP_SKEW_PS (25, at
+# SS), CLOCK_LEAF_SLEW_PS (50, at TT) and CLOCK_MATCH_PS (30, aclk against clk).
+# Exits 1 where a sign-off figure is over, and 2 where the inputs can't be read.
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        puts stderr "clock_report: $name is not set"
+        exit 2
+    }
+    return $default
+}
+
+set corner [setting CLOCK_CORNER]
+set mode [setting CLOCK_MODE]
+set port_skew_pct [setting CLOCK_PORT_SKEW_PCT 5]
+set slew_limit [setting CLOCK_SLEW_PS 60]
+set group_target [setting CLOCK_GROUP_SKEW_PS 25]
+set leaf_target [setting CLOCK_LEAF_SLEW_PS 50]
+set match_target [setting CLOCK_MATCH_PS 30]
+
+if {[catch {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [setting CLOCK_LIBS] {
+        read_liberty $lib
+    }
+    read_def [setting CLOCK_DEF]
+    set ::clock_tree_built 1
+    read_sdc [setting CLOCK_SDC]
+    source $::env(SET_RC_TCL)
+    if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+        read_spef $::env(CLOCK_SPEF)
+        set wires "extracted"
+    } else {
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+        set wires "estimated from the placement"
+    }
+    sta::worst_slack_cmd max
+} message]} {
+    puts stderr "clock_report: $message"
+    exit 2
+}
+
+# latency midway between the early and the late arrival of the rising edge
+proc latency {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+        if {$path eq "NULL"} {
+            return ""
+        }
+        lappend times [sta::time_sta_ui [$path arrival]]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# register clock pins of a clock, without macros and clock gates, as the port budgets count them
+proc sinks {clock} {
+    set found {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro] || [string match ICG* [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        set time [latency $pin]
+        if {$time ne ""} {
+            dict set found [get_full_name $pin] $time
+        }
+    }
+    return $found
+}
+
+# registers that a port reaches directly or is reached from, by their timed paths
+proc port_registers {ports} {
+    set names {}
+    set options {-path_delay max -group_path_count 1000000 -endpoint_path_count 1}
+    set inputs [get_ports -quiet $ports -filter "direction == input"]
+    if {[llength $inputs]} {
+        foreach end [find_timing_paths -from $inputs {*}$options] {
+            set pin [$end pin]
+            if {![$pin is_top_level_port]} {
+                lappend names [get_full_name [$pin instance]]
+            }
+        }
+    }
+    set outputs [get_ports -quiet $ports -filter "direction == output"]
+    if {[llength $outputs]} {
+        foreach end [find_timing_paths -to $outputs {*}$options] {
+            # the path's pins run from its end back to the clock source
+            set launch ""
+            foreach pin [[$end path] pins] {
+                if {![$pin is_top_level_port] && [sta::is_clock $pin] && [get_property $pin direction] eq "input"} {
+                    set launch $pin
+                    break
+                }
+            }
+            if {$launch ne ""} {
+                lappend names [get_full_name [$launch instance]]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set out [open [setting CLOCK_REPORT] w]
+proc say {line} {
+    puts $::out $line
+    puts $line
+}
+set over 0
+proc judge {label value limit kind} {
+    set verdict [expr {$value <= $limit ? "pass" : ($kind eq "limit" ? "FAIL" : "over target")}]
+    if {$verdict eq "FAIL"} {
+        incr ::over
+    }
+    say [format "%-44s %8.1f ps  %s %.1f ps  %s" $label $value $kind $limit $verdict]
+}
+
+say "clock report, mode $mode, corner $corner, wires $wires"
+say ""
+
+# arrival of each clock at its registers
+set clocks {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [sinks $name]
+    if {![dict size $pins]} {
+        say "$name: no register has an arrival"
+        incr over
+        continue
+    }
+    set values [dict values $pins]
+    dict set clocks $name [list $pins [mean $values] [get_property $clock period]]
+    say [format "%-6s %5d registers, latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" $name [llength $values] \
+        [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+say ""
+
+# port register groups
+# Each group is held to its own mean (the build target, at SS) and to the clock's mean over
+# all its registers, from which the port budgets count (the sign-off limit, every corner).
+set groups {
+    north clk {duc_data[*] duc_valid}
+    south clk {dac_cell[*]}
+    west clk {obs_data[*] obs_valid mute}
+    scan_clk clk {scan_in[*] scan_out[*]}
+    axi aclk {s_axi_*}
+    scan_aclk aclk {scan_in[*] scan_out[*]}
+}
+foreach {group clock ports} $groups {
+    if {![dict exists $clocks $clock]} {
+        continue
+    }
+    lassign [dict get $clocks $clock] pins clock_mean period
+    set times {}
+    foreach name [port_registers $ports] {
+        set pin $name/CLK
+        if {[dict exists $pins $pin]} {
+            dict set times $pin [dict get $pins $pin]
+        }
+    }
+    if {![dict size $times]} {
+        if {![string match scan_* $group]} {
+            say "$group: no register of $clock at its ports"
+            incr over
+        }
+        continue
+    }
+    set group_mean [mean [dict values $times]]
+    set own 0.0
+    set worst {0.0 ""}
+    dict for {pin time} $times {
+        set own [expr {max($own, abs($time - $group_mean))}]
+        if {abs($time - $clock_mean) >= [lindex $worst 0]} {
+            set worst [list [expr {abs($time - $clock_mean)}] $pin]
+        }
+    }
+    say [format "%s: %d registers of %s, mean %.1f ps, %.1f ps from the clock's mean" $group [dict size $times] $clock \
+        $group_mean [expr {$group_mean - $clock_mean}]]
+    if {$corner eq "SS" && $mode eq "func" && ![string match scan_* $group]} {
+        judge "  $group, skew to the group's mean" $own $group_target target
+    }
+    judge "  $group, skew to the clock's mean" [lindex $worst 0] [expr {$port_skew_pct / 100.0 * $period}] limit
+    say "    worst [lindex $worst 1]"
+}
+say ""
+
+# aclk against clk
+if {[dict exists $clocks clk] && [dict exists $clocks aclk]} {
+    set gap [expr {[lindex [dict get $clocks aclk] 1] - [lindex [dict get $clocks clk] 1]}]
+    judge "aclk mean arrival against clk's ([format %+.1f $gap] ps)" [expr {abs($gap)}] $match_target target
+    say ""
+}
+
+# slew at every pin of the clock network
+# Buffers, inverters, clock gates and the clock pins of registers and macros, rise and fall.
+set worst {0.0 ""}
+set worst_sink {0.0 ""}
+set count 0
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} {
+        continue
+    }
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+    }
+    set cell [get_property [$pin instance] ref_name]
+    if {[get_property $pin direction] eq "input" && ![regexp {^(BUF|INV|ICG)} $cell] && $slew > [lindex $worst_sink 0]} {
+        set worst_sink [list $slew [get_full_name $pin]]
+    }
+}
+say [format "clock network: %d pins, worst slew %.1f ps at %s" $count {*}$worst]
+say [format "register and macro clock pins: worst slew %.1f ps at %s" {*}$worst_sink]
+if {$corner eq "TT"} {
+    judge "clock slew, every pin of the tree" [lindex $worst 0] $slew_limit limit
+    judge "clock slew at the leaves" [lindex $worst_sink 0] $leaf_target target
+}
+say ""
+say [expr {$over ? "clock report: $over figures over their sign-off limits" : "clock report: every sign-off figure met"}]
+close $out
+exit [expr {$over ? 1 : 0}]
