@@ -30,7 +30,7 @@
     "top": "peterhead_dpd_tb",
     "files": ["tb/peterhead_dpd_tb_pkg.sv", "tb/peterhead_dpd_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/lookup_cases.hex", "tests/cases/residual_round_cases.hex"],
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [

@@ -14,9 +14,11 @@ module peterhead_dpd_tb;
   localparam int PAT_ALTERNATE = 2;
   localparam int PAT_EDGE = 3;
   localparam int PAT_CONST = 4;
+  localparam int PAT_WORD = 5;
 
   localparam int OBS_RANDOM = 0;
   localparam int OBS_CONST = 1;
+  localparam int OBS_LIST = 2;
 
   localparam int KIND_TABLE_WRITE = 0;
   localparam int KIND_TABLE_READ = 1;
@@ -146,10 +148,12 @@ module peterhead_dpd_tb;
   int watchdog_cycles = 200000;
   string test_name;
 
+  int print_limit = 40;
+
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
-    if (errors == 40) $display("ERROR further errors are counted but not printed");
+    if (errors <= print_limit) $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
+    if (errors == print_limit) $display("ERROR further errors are counted but not printed");
   endfunction
 
   always @(posedge clk) begin
@@ -203,6 +207,8 @@ module peterhead_dpd_tb;
   int gen_pattern = PAT_FULL;
   int gen_codes [$];
   logic [15:0] gen_const_sample = '0;
+  logic [127:0] gen_word = '0;
+  logic [15:0] gen_obs_list [$];
   bit gen_mute = 1'b1;
   int gen_mute_pct = 0;
   int gen_valid_pct = 100;
@@ -232,6 +238,7 @@ module peterhead_dpd_tb;
       PAT_ALTERNATE: return sample_with_code(lane % 2 == 0 ? 0 : 31, 11'($urandom()));
       PAT_EDGE: return EDGE_SAMPLES[$urandom_range(27)];
       PAT_CONST: return gen_const_sample;
+      PAT_WORD: return gen_word[16*lane +: 16];
       default: return 16'($urandom());
     endcase
   endfunction
@@ -249,7 +256,11 @@ module peterhead_dpd_tb;
     residuals_valid = $urandom_range(99) < gen_obs_valid_pct;
     for (int lane = 0; lane < LANES; lane++) begin
       data[16*lane +: 16] = generate_sample(lane);
-      residuals[16*lane +: 16] = gen_obs_pattern == OBS_CONST ? gen_obs_value : random_residual();
+      case (gen_obs_pattern)
+        OBS_CONST: residuals[16*lane +: 16] = gen_obs_value;
+        OBS_LIST: residuals[16*lane +: 16] = gen_obs_list[$urandom_range(gen_obs_list.size() - 1)];
+        default: residuals[16*lane +: 16] = random_residual();
+      endcase
     end
     duc_data = data;
     duc_valid = valid;
@@ -304,6 +315,7 @@ module peterhead_dpd_tb;
     int code;
     int index;
     int prev;
+    string state;
     slot = i % HN;
     out_slot = (i + 7) % HN;
     reset_take = core_reset_at(i + 1);
@@ -361,10 +373,12 @@ module peterhead_dpd_tb;
       if (mismatch_reports <= 12) begin
         for (int lane = 0; lane < LANES; lane++) begin
           if (((h_dac[out_slot] ^ expected) & mask & phase_mask(lane)) != '0) begin
-            fail($sformatf("dac_cell in cycle %0d, phase %0d: code %0d expected, cells show code %0d (word of cycle %0d: %s%s sample 0x%04h, index %0d, correction 0x%04h)",
-                           i + 7, lane, codes[lane], seen_code(h_dac[out_slot], lane), i,
-                           flushed ? "in reset, " : (h_mute[slot] ? "muted, " : ""),
-                           h_valid[slot] ? "valid" : "not valid", samples[lane], h_index[slot][lane], corrections[lane]));
+            state = h_valid[slot] ? "valid" : "not valid";
+            if (h_mute[slot]) state = {"muted, ", state};
+            if (flushed) state = {"in reset, ", state};
+            fail($sformatf("dac_cell in cycle %0d, phase %0d: code %0d expected, cells show code %0d (word of cycle %0d: %s, sample 0x%04h, index %0d, correction 0x%04h)",
+                           i + 7, lane, codes[lane], seen_code(h_dac[out_slot], lane), i, state, samples[lane],
+                           h_index[slot][lane], corrections[lane]));
           end
         end
       end else begin
@@ -1149,6 +1163,84 @@ module peterhead_dpd_tb;
     if (probe_output - probe_input != 7) fail($sformatf("latency %0d cycles, the specification gives 7", probe_output - probe_input));
   endtask
 
+  // vectors of the reference model, eight lookups a word with the corrections written where their index points
+  task automatic model_vectors();
+    logic [47:0] lookups [128];
+    logic [23:0] roundings [64];
+    int count;
+    int lookup_count;
+    int first;
+    int sample_code [LANES];
+    int prev;
+    int word_cycle;
+    int begin_cycle;
+    logic [15:0] sample;
+    logic [15:0] correction;
+    logic [13:0] code;
+    for (int i = 0; i < 128; i++) lookups[i] = '1;
+    for (int i = 0; i < 64; i++) roundings[i] = '1;
+    $readmemh("tests/cases/lookup_cases.hex", lookups);
+    $readmemh("tests/cases/residual_round_cases.hex", roundings);
+    count = 0;
+    while (count < 128 && lookups[count][15:14] == 2'b00) count++;
+    if (count < 20) fail($sformatf("only %0d lookup vectors read from tests/cases/lookup_cases.hex", count));
+    for (first = 0; first < count; first += LANES) begin
+      prev = 16;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample = lookups[(first + lane) % count][47:32];
+        correction = lookups[(first + lane) % count][31:16];
+        gen_word[16*lane +: 16] = sample;
+        sample_code[lane] = msb_code(sample);
+        table_write(lane, (prev * 32 + sample_code[lane]) / 2, sample_code[lane] % 2 ? {correction, 16'h0} : {16'h0, correction},
+                    sample_code[lane] % 2 ? 4'hC : 4'h3);
+        prev = sample_code[lane];
+      end
+      word_cycle = cycle + 4;
+      at_cycle(word_cycle);
+      gen_pattern = PAT_WORD;
+      gen_valid_pct = 100;
+      gen_mute = 1'b0;
+      at_cycle(word_cycle + 1);
+      gen_mute = 1'b1;
+      at_negedge(word_cycle + 7);
+      for (int lane = 0; lane < LANES; lane++) begin
+        sample = lookups[(first + lane) % count][47:32];
+        correction = lookups[(first + lane) % count][31:16];
+        code = lookups[(first + lane) % count][13:0];
+        if (seen_code(dac_cell, lane) != int'(code)) begin
+          fail($sformatf("lookup vector %0d (sample 0x%04h, correction 0x%04h): cells show code %0d, the reference model gives %0d",
+                         (first + lane) % count, sample, correction, seen_code(dac_cell, lane), code));
+        end
+        if (output_code(sample, correction) != code) begin
+          fail($sformatf("bench model disagrees with lookup vector %0d", (first + lane) % count));
+        end
+      end
+    end
+
+    lookup_count = count;
+    count = 0;
+    while (count < 64 && roundings[count] != '1) count++;
+    if (count < 20) fail($sformatf("only %0d residual vectors read from tests/cases/residual_round_cases.hex", count));
+    gen_obs_list = {};
+    for (int i = 0; i < count; i++) begin
+      if (rounded_residual(roundings[i][23:8]) != int'($signed(roundings[i][7:0]))) begin
+        fail($sformatf("bench rounding of residual 0x%04h gives %0d, the reference model %0d", roundings[i][23:8],
+                       rounded_residual(roundings[i][23:8]), int'($signed(roundings[i][7:0]))));
+      end
+      gen_obs_list.push_back(roundings[i][23:8]);
+    end
+    $display("lookup_edges: %0d lookup and %0d residual vectors of the reference model applied", lookup_count, count);
+    gen_pattern = PAT_FULL;
+    gen_obs_pattern = OBS_LIST;
+    arm_capture($urandom_range(0, 4095));
+    start_burst(begin_cycle);
+    finish_snapshot(2000, "snapshot of the reference model's residuals");
+    check_results("snapshot of the reference model's residuals");
+    go_idle();
+    gen_obs_pattern = OBS_RANDOM;
+    gen_pattern = PAT_EDGE;
+  endtask
+
   // lookup arithmetic at the ends of the range
   task automatic test_lookup_edges();
     int codes [$];
@@ -1173,7 +1265,9 @@ module peterhead_dpd_tb;
     idle_cycles(20);
     if (dac_cell !== '0) fail($sformatf("sample and correction 0x8000: dac_cell 0x%080h, expected every cell off (code 0)", dac_cell));
 
-    @(posedge clk);
+    go_idle();
+    model_vectors();
+    start_burst(begin_cycle);
     gen_pattern = PAT_EDGE;
     gen_mute_pct = 20;
     gen_valid_pct = 70;
@@ -1304,6 +1398,7 @@ module peterhead_dpd_tb;
       end else begin
         fail($sformatf("table write with mute falling at offset %0d: response %0d", offset, response));
       end
+      if (verbose) $display("tables: mute falling %0d cycles after the write was presented: response %0d", offset, response);
       hold_from = NEVER;
       idle_cycles(30);
       go_idle();
@@ -1340,6 +1435,7 @@ module peterhead_dpd_tb;
       end else begin
         error_count++;
       end
+      if (verbose) $display("tables: mute rising %0d cycles after the write was presented: response %0d", offset, response);
       idle_cycles(12);
       table_check(t, pair, $sformatf("mute rising %0d cycles after the write, response %0d", offset, response));
     end
@@ -1550,7 +1646,8 @@ module peterhead_dpd_tb;
         write_data = 32'h1;
       end
     endcase
-    what = $sformatf("kind %0d, %s%s reset at offset %0d/%0d", kind, core ? "core" : "", ctrl ? " control" : "", offset, fine);
+    what = core ? (ctrl ? "both resets" : "core reset") : "control reset";
+    what = $sformatf("kind %0d, %s at offset %0d/%0d", kind, what, offset, fine);
     if (verbose) $display("cycle %0d: %s", cycle, what);
     read_register(ADDR_STATUS, status_before, RESP_OKAY, "STATUS before the reset");
 
@@ -2219,8 +2316,13 @@ module peterhead_dpd_tb;
     mid_cells = map_cells('{default: MID_CODE});
     for (int t = 0; t < LANES; t++) for (int i = 0; i < 1024; i++) table_known[t][i] = 2'b00;
     for (int n = 0; n < RESULTS; n++) acc[n] = 0;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      kind_duration[kind] = 0;
+      for (int k = 0; k < 4; k++) outcome_count[kind][k] = 0;
+    end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("print_limit=%d", print_limit));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case (test_name)
       "saturate": watchdog_cycles = 150000;
