@@ -39,6 +39,7 @@
       "+test=tables",
       "+test=capture +delays=0,3",
       "+test=capture +delays=8,4095",
+      "+test=capture +delays=1,2054",
       "+test=capture_errors",
       "+test=saturate",
       "+test=collisions",
