@@ -403,7 +403,7 @@ module peterhead_dpd_tb;
     while (model_next <= through) @(negedge clk);
   endtask
 
-  // axi master, inputs driven a quarter aclk period after the rising edge and outputs sampled a quarter period old_word it
+  // axi master, inputs driven a quarter aclk period after the rising edge and outputs sampled a quarter period before it
   int ctrl_epoch = 0;
   int ctrl_assert_edge = -10;
   int core_fall_aedge = -10;

@@ -25,7 +25,7 @@ package peterhead_dpd_tb_pkg;
   localparam int STATUS_ERROR = 8;
   localparam int STATUS_DONE = 16;
 
-  // cell_number at each dac position: unary cell_number k as k, binary cell_number b as 31 + b
+  // cell at each dac position: unary cell k as k, binary cell b as 31 + b
   localparam int CELL_AT_POSITION [POSITIONS] = '{
     15, 0, 30, 8, 22, 4, 26, 12, 18, 2, 28, 10, 20, 6, 24,
     39, 37, 35, 33, 31, 32, 34, 36, 38,
