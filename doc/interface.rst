@@ -230,7 +230,10 @@ Registers
      - the last snapshot was correlated; cleared by the next arm
 
 Reserved bits read as zero. ``CONTROL`` with both bits set arms and clears in
-one write. The ``STATUS`` reset values apply to a core reset; ``aresetn``
+one write. A ``CONTROL`` write is carried out in the core before its response
+is given, so a ``STATUS`` read after an OKAY response to ``ARM`` shows
+``ARMED``, or ``CAPTURING`` or a later state if a window has already
+started. The ``STATUS`` reset values apply to a core reset; ``aresetn``
 alone leaves them as they are. ``DELAY`` is reset by ``aresetn``.
 
 Correlator results
@@ -289,8 +292,11 @@ Outcomes of concurrent requests
        needs, SLVERR and nothing changed; otherwise OKAY with the full effect.
        Lookups of unmuted words always read their SRAM and always get the
        table contents left by the accesses that returned OKAY
-   * - ``mute`` rises during a table access
-     - the access completes with OKAY
+   * - ``mute`` rises during a table access that was presented while
+       unmuted
+     - as for a fall: OKAY with the full effect if the port was free in the
+       read cycle and, for a write, in the write cycle; otherwise SLVERR and
+       nothing changed
    * - capture memory read while armed, capturing or correlating
      - SLVERR, read data zero
    * - arm while armed, capturing or correlating

@@ -388,7 +388,8 @@ partly written.
 Correlators
 -----------
 
-When a capture completes without error, the correlators run over the snapshot.
+When a capture completes without error, the correlators run over the snapshot
+in order, words 0 to 255 and lanes 0 to 7 within a word.
 They read one memory word of each SRAM every 8 / ``CORR_WIDTH`` cycles and
 correlate ``CORR_WIDTH`` samples a cycle, so a snapshot takes
 2,048 / ``CORR_WIDTH`` cycles. ``CORR_WIDTH`` is a parameter of the RTL (2, 4
