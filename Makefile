@@ -84,7 +84,7 @@ model_tests:
 	PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model
 
 function_checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
 early_signoff: $(FLOW_DIR)/detail_place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place/$(TOP).def --out $(CI_DIR)/early

@@ -66,8 +66,8 @@ and the whole sign-off run are open. See *Targets and results* and
 make ci
 ```
 
-runs the reference model's tests, the sign-off command's lock, design, bench
-and mutant checks, the layout flow through detailed placement (which stops on
+runs the reference model's tests, the sign-off command's lock, design, bench,
+coverage and mutant checks, the layout flow through detailed placement (which stops on
 an unconstrained endpoint, an SDC name that matches nothing, an illegal macro
 or an unconnected supply), equivalence of the placed netlist with the RTL, the
 early sign-off run on the placed DEF, and the floorplan and scan rules. It ends
