@@ -11,8 +11,8 @@ threads a stage and eight for routing::
 
 The sign-off run took 20 minutes 11 seconds and 7.1 GB at its peak. It ended in
 SIGNOFF FAIL with three failing checks (drc, electrical and record), and every other
-check passed. The picture of the routed design is ``doc/layout_routed.png``, and the
-report's summary lines are in ``runs/first_full_pass_signoff.txt``.
+check passed. The picture of this routed design is ``doc/layout_routed.png`` as of commit
+``fe1a77c``, and the report's summary lines are in ``runs/first_full_pass_signoff.txt``.
 
 Stages
 ------
