@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Setup and hold are the
+worst slack per clock at the stage reached, at SS for setup and FF for hold,
+from the layout tool's own timing unless the row names the sign-off command.
+Before the clock tree the clocks are ideal. DRC counts the router's markers,
+and for a sign-off run also the markers of the kit's KLayout deck. Area is the
+standard-cell area without fill, decap and taps. The record of each run is the
+file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - trial synthesis, CORR_WIDTH 2, 4, 8
+     - ``6310d3f``
+     - synthesis
+     - +5 (estimate, width 8)
+     - 0
+     - not judged
+     -
+     -
+     - 4,598.6 (width 8)
+     - ``synthesis_counts.rst``
+   * - first placement
+     - ``4c64711``
+     - detailed placement
+     - +19.8
+     - 0
+     - not judged
+     - 0
+     -
+     - 5,055 (scan flops, before repair)
+     - ``first_placement.rst``
+   * - first routed layout and whole sign-off
+     - ``fe1a77c``
+     - GDS, SIGNOFF FAIL
+     - +19.9 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 router, 13,591 deck
+     - 5,485.3
+     - ``first_full_pass.rst``
+   * - placement guides from the floorplan
+     - ``36dedbe``
+     - routed, extracted
+     - +15.6
+     - 0
+     - +5.7 / +4.4
+     - 0
+     - 0 router
+     - not recorded
+     - ``floorplan_guides.rst``
