@@ -94,3 +94,4 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 	@test -f $@
 
 -include tools/sim.mk
+-include flow/handoff.mk
