@@ -5,9 +5,15 @@ set dbu [$block getDbUnitsPerMicron]
 read_constraints
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# slew, load and fanout, scan enable and chain ends included
+# a buffer on every port, then slew, load and fanout, the scan enable and chain ends included
+# The timer computes no slew on the scan enable's tree while case analysis holds it, so the
+# case is lifted for the repair. The margin covers the step from estimated to extracted
+# wires, which took that tree from its limit of 320 ps to 361 ps at SS.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
+read_constraints
 
 # legal placement
 detailed_placement

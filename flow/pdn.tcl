@@ -19,8 +19,12 @@ set m9_pitch 21.6
 
 # core grid
 # M6 and M8 run in the same direction, so every M8 strap lies over an M6 strap of its net
-# and joins it by a via stack through M7, which keeps M7 free of supply wires.
-# Both layers pair VDD and VSS half a pitch apart, centred on the same lines.
+# and joins it by via stacks through M7, which keeps M7 free of supply wires. Both layers
+# pair VDD and VSS half a pitch apart, centred on the same lines. A stack along the whole
+# strap left an M7 bar the length of the core (M7.W.2), blocked every M7 track it crossed
+# and put the wide V6 cuts 34 nm apart (V6.S.1). The stacks are split into single cuts every
+# 0.5 um, each with an M7 pad of 32 x 54 nm, and the wide-cut via rule is not used, since its
+# pads are only 32 nm tall (M7.W.5).
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -35,7 +39,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $m9_pitch \
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078 -split_cuts {M7 0.5} -dont_use_vias {.*widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # memories

@@ -20,8 +20,13 @@ estimate_parasitics -global_routing
 report_clock_slack $dir {max min}
 file rename -force $dir/timing.rpt $dir/timing_global_route.rpt
 # Setup is met here with room, and a setup repair only swapped thresholds for margin, so
-# only hold is repaired.
+# only slew and hold are repaired, the scan enable's tree with its case lifted.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
