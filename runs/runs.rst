@@ -62,3 +62,13 @@ file named in the last column.
      - 0 router
      - not recorded
      - ``floorplan_guides.rst``
+   * - grid vias, port buffers and scan enable; whole sign-off
+     - ``5d6ef4d``
+     - GDS, every check passed
+     - +25.5 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,541.4
+     - ``second_full_pass.rst``
