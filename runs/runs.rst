@@ -64,7 +64,7 @@ file named in the last column.
      - ``floorplan_guides.rst``
    * - grid vias, port buffers and scan enable; whole sign-off
      - ``5d6ef4d``
-     - GDS, every check passed
+     - GDS, SIGNOFF PASS
      - +25.5 (sign-off)
      - 0
      - +4.9 (sign-off)

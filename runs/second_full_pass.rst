@@ -15,7 +15,10 @@ whole::
 The run took 20 minutes 20 seconds and 7.4 GB at its peak. Every check passed, and the
 only failures were the rows of ``signoff/pending`` under which nothing failed any more, so
 the rows were removed. ``runs/signoff.csv`` holds the recorded figures, and the report's
-summary lines are in ``runs/second_full_pass_signoff.txt``.
+summary lines are in ``runs/second_full_pass_signoff.txt``. A second whole run on the same
+layout, at commit ``bc7bb2a`` without the pending rows, ended in SIGNOFF PASS with 29
+checks passed and frozen, antenna, rebuilt, levels and faults not applicable (18 minutes
+53 seconds, 6.1 GB).
 
 Fixes
 -----
