@@ -99,11 +99,12 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 # sign-off
 # Rebuilds the level from the RTL to the GDS, runs the sign-off command on it, and
 # then the project's own checks: scan shift through every chain of the routed
-# netlist, the four-state reset run, the floorplan, scan and Vt rules on the
-# routed DEF, and the clock skew and slew report at every corner.
-SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck routed_rules clock_report
+# netlist, the four-state reset run of the RTL and the routed netlist, the
+# floorplan, scan and Vt rules on the routed DEF, and the clock skew and slew
+# report at every corner.
+SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed routed_rules clock_report
 
-.PHONY: signoff signoff_run scan_shift_routed routed_rules
+.PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
 
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
@@ -113,6 +114,9 @@ signoff_run: gds
 
 scan_shift_routed: $(FLOW_DIR)/route/$(TOP).odb
 	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=route
+
+xcheck_routed: $(FLOW_DIR)/route/$(TOP).odb
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_DIR)/route/$(TOP).v
 
 routed_rules: $(FLOW_DIR)/route/$(TOP).odb
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/scan_swap/$(TOP).def --placed $(FLOW_DIR)/route/$(TOP).def

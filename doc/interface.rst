@@ -104,7 +104,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF.
      - out
      - both
      - west
-     - scan chain outputs
+     - scan chain outputs; low while ``scan_en`` is low
 
 The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,

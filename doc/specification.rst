@@ -521,7 +521,9 @@ clock. ``scan_en`` selects shift in every scan flop (``SDFH``, whose single
 inverting output inverts the chain between flops) and opens every clock gate.
 Chains are stitched by location after global placement. ``scan_in`` and
 ``scan_out`` exist in the RTL, with ``scan_out`` driven low until the chains
-are stitched.
+are stitched. Each chain's last flop reaches its ``scan_out`` through an AND
+gate with ``scan_en``, so the port stays low in functional operation, as in
+the RTL, and never shows the unknown value of a data flop without reset.
 
 The flops below stay out of the chains:
 

@@ -129,6 +129,15 @@ proc drive_port {name net} {
     }
 }
 
+# output gates
+# Each scan_out passes the chain's last flop through an AND with scan_en, so the port
+# stays low in functional operation, as in the RTL, and no unreset data flop shows an
+# unknown value there after reset.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+set port_buffers {}
 set report [open [stage_dir scan_stitch]/chains.tsv w]
 puts $report "chain\tclock\tflops\tfirst\tlast"
 set index 0
@@ -139,11 +148,36 @@ foreach entry $chains {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
-    drive_port "scan_out\[$index\]" $previous
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
+    lassign [[lindex $chain end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+
+    # port buffer by hand, since the port is constant under the functional case analysis
+    # and port buffering passes it by
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $buffer
+    [$buffer findITerm A] connect $gated
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$index"]
+    [$buffer findITerm Y] connect $buffered
+    drive_port "scan_out\[$index\]" $buffered
     puts $report "$index\t$clock\t[llength $chain]\t[[lindex $chain 0] getName]\t[[lindex $chain end] getName]"
     puts "scan_stitch: chain $index on $clock, [llength $chain] flops"
     incr index
 }
 close $report
+
+global_connect
+
+# keep the hand-made port buffers through the repairs
+foreach buffer $port_buffers {
+    $buffer setDoNotTouch 1
+}
 
 write_stage scan_stitch

@@ -60,7 +60,7 @@ proc net_at {inst pin} {
     return [expr {[info exists ::net_of($inst,$pin)] ? $::net_of($inst,$pin) : ""}]
 }
 
-# scan inputs and scan_out ports reached from a net, through buffers and inverters
+# scan inputs and scan_out ports reached from a net, through buffers, inverters and output gates
 proc loads {net inversions} {
     set found {}
     if {$net eq "" || ![info exists ::connections_of($net)]} {
@@ -77,6 +77,9 @@ proc loads {net inversions} {
             lappend found {*}[loads [net_at $inst Y] $inversions]
         } elseif {[string match INV* $cell] && $pin eq "A"} {
             lappend found {*}[loads [net_at $inst Y] [expr {$inversions + 1}]]
+        } elseif {[regexp {^scan_out_(gate|buffer)_} $inst] && $pin eq "A"} {
+            # output gate, open while scan_en is high
+            lappend found {*}[loads [net_at $inst Y] $inversions]
         }
     }
     return $found
