@@ -55,3 +55,14 @@ reason = "AXI4-Lite addresses are word aligned, so the byte offset within a 32-b
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+# outline, frozen with the RTL: 2:1 at 48% utilization of the trial netlist
+[[goal]]
+figure = "die_width_um"
+min = 243.5
+max = 243.6
+
+[[goal]]
+figure = "die_height_um"
+min = 121.7
+max = 121.8
