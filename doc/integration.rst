@@ -21,7 +21,9 @@ between the ports adds to those paths. Inside the block the mean arrival of
 
 The Liberty views hold the insertion delay from each clock port to the
 registers. At an input slew of 20 ps, with the 5 % on-chip variation of the
-constraints, the delays are:
+constraints, the views of the layout of commit ``36dedbe`` gave these delays.
+Later layouts move them by a few picoseconds, and ``make handoff`` writes the
+views of the current layout:
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +55,8 @@ constraints assume by case analysis. In scan shift it is high, both clocks run
 at 200 MHz with their rising edges together, and every clock gate is open.
 Each of the 16 chains runs from ``scan_in[i]`` to ``scan_out[i]`` within one
 clock. Note that the scan flops have an inverting output, so a chain inverts
-its data between flops.
+its data between flops. Each ``scan_out`` is gated by ``scan_en`` and stays low in
+functional operation.
 
 Pins and DAC order
 ------------------
@@ -171,7 +174,7 @@ The SDC files source the port-budget procedures of the sign-off command
 (``at_mean_arrival``), which set each port's delay from the mean clock arrival
 of the loaded layout. They can be read only where that command is installed.
 
-The read-back gave these results on the layout of commit ``36dedbe``:
+The read-back gave these results on the layout of commit ``3df408f``:
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +192,8 @@ The read-back gave these results on the layout of commit ``36dedbe``:
    * - netlist, SPEF and SDC
      - OpenSTA at SS, each mode
      - every driver with a load is annotated, with a worst setup slack of
-       15.6 ps (as in the route stage's report) and hold slack of 24.5 ps in
-       functional mode, and 660.4 ps and 26.8 ps in shift mode
+       17.1 ps (as in the route stage's report) and hold slack of 27.2 ps in
+       functional mode, and 650.9 ps and 29.7 ps in shift mode
 
 .. list-table::
    :header-rows: 1
@@ -200,17 +203,17 @@ The read-back gave these results on the layout of commit ``36dedbe``:
      - ``duc_data`` setup (ps)
      - ``duc_data`` hold (ps)
    * - SS
-     - 342.6 to 405.3
-     - −150.5 to −27.1
-     - 122.3 to 226.0
+     - 377.7 to 443.7
+     - −110.0 to −43.9
+     - 130.9 to 189.9
    * - TT
-     - 252.1 to 292.1
-     - −118.9 to −35.8
-     - 105.0 to 175.2
+     - 275.2 to 315.8
+     - −94.0 to −51.9
+     - 112.9 to 152.1
    * - FF
-     - 199.8 to 227.6
-     - −99.8 to −41.4
-     - 95.5 to 144.4
+     - 215.5 to 241.9
+     - −80.2 to −50.7
+     - 101.4 to 129.8
 
 Setup and hold are taken at the ``duc_data`` port against the edge at the
 ``clk`` port, so a negative setup lets the data arrive after that edge. Each
@@ -231,7 +234,7 @@ mode and writes ``build/handoff/mapper_report.txt``. It takes the worst path
 into every end of each group and the routed length of every net on those
 paths, from the detailed routes. The path wire adds up the nets of one path,
 each in full with its branches to other loads. The figures below are from the
-layout of commit ``36dedbe``.
+layout of commit ``3df408f``.
 
 .. list-table::
    :header-rows: 1
@@ -246,29 +249,29 @@ layout of commit ``36dedbe``.
      - Most wire on one path (um)
    * - ``s5_code`` to ``position_bits``
      - 320
-     - 197.7
-     - 567
-     - 92.1
-     - 7.6
-     - 7,913.6
-     - 180.3
+     - 184.7
+     - 571
+     - 97.0
+     - 7.7
+     - 7,927.2
+     - 167.9
    * - ``position_bits`` to ``output_bits``
      - 320
-     - 334.5
-     - 748
-     - 122.4
-     - 15.7
-     - 22,873.7
-     - 152.6
+     - 318.6
+     - 760
+     - 121.7
+     - 16.6
+     - 22,344.3
+     - 153.0
    * - ``output_bits`` to ``dac_cell``
      - 320
-     - 286.5
-     - 645
-     - 33.6
-     - 2.3
-     - 1,380.1
-     - 40.5
+     - 263.3
+     - 960
+     - 30.4
+     - 2.6
+     - 2,987.9
+     - 41.4
 
 The ``s5_code`` group starts at the 112 code registers of the eight lanes.
-The worst slack of the whole block at SS is 15.6 ps, in the correlators, so
+The worst slack of the whole block at SS in the route stage's report is 17.1 ps, in the correlators, so
 the mapper's paths are not the limit.

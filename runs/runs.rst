@@ -72,3 +72,13 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,541.4
      - ``second_full_pass.rst``
+   * - scan output gates; whole sign-off, RTL freeze
+     - ``3df408f``
+     - GDS, SIGNOFF PASS
+     - +21.5 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,530.5
+     - ``third_full_pass.rst``
