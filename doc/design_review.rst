@@ -83,8 +83,8 @@ testbench) or the flow step that covers each case.
      - medium
      - Build targets of 25 ps at SS for port-register groups and 50 ps of
        leaf slew at TT, read at all three corners.
-     - the clock skew and slew script on the routed database (first full
-       pass)
+     - ``make clock_report`` on the routed database at SS, TT and FF, part of
+       ``make signoff``
    * - R9
      - Both synchronizers of a reset had asynchronous resets, so ``rst_n``
        asserted just before an ``aclk`` edge reached the running AXI slave
@@ -106,8 +106,8 @@ testbench) or the flow step that covers each case.
      - The mute flag of the word in stage 2 decides who owns each table port
        in every cycle. An access that loses the port changes nothing and
        returns SLVERR.
-     - ``collisions``: mute falling at every offset of a table write, with
-       every lookup output checked
+     - ``tables``: mute falling and rising at every offset of a table write,
+       with every lookup output checked
    * - R11
      - Read literally, the capture rule checked ``obs_valid`` in the index
        window, so a burst whose observation samples arrive *q* words after
