@@ -317,7 +317,7 @@ def check_scan(design):
             break
 
     def next_stops(net):
-        """Scan inputs and output ports reached forwards from a net through buffers and inverters."""
+        """Scan inputs and output ports reached forwards from a net through buffers, inverters and output gates."""
         stops = []
         seen = set()
         pending = [net]
@@ -333,6 +333,9 @@ def check_scan(design):
                 elif pin == "SI":
                     stops.append((inst, pin))
                 elif PASS_THROUGH.match(master.get(inst, "")) and pin == "A":
+                    pending.append(pin_net.get((inst, "Y")))
+                elif inst.startswith("scan_out_gate_") and pin == "A":
+                    # output gate, open while scan_en is high
                     pending.append(pin_net.get((inst, "Y")))
         return stops
 
