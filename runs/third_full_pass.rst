@@ -70,6 +70,12 @@ registers at 1.2 ps, and ``aclk``'s mean within 1 ps of ``clk``'s. The worst
 slew on the tree is 53.4 ps at SS and 41.5 ps at TT, at the inputs of the SRAM
 clock buffers, and 30.1 ps at the register clock pins at TT.
 
+A ``make signoff`` from a clean checkout of commit ``faf0fa4``, which adds
+only the trace of the output gates to the floorplan and scan rules check,
+rebuilt the layout from the RTL and gave SIGNOFF PASS with 29 checks passed,
+the record check among them, and then passed every own check (6 steps, 30
+minutes in all).
+
 RTL freeze
 ----------
 

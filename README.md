@@ -24,7 +24,10 @@ in SIGNOFF PASS on the layout of commit `3df408f` (28 checks passed; frozen,
 antenna, rebuilt, levels, faults and record not applicable), and the project's
 own checks of `make signoff` passed on the same layout. The RTL is frozen at
 that commit, unchanged since `a8e534a` (`runs/third_full_pass.rst`).
-`signoff/pending` is empty and therefore absent.
+`signoff/pending` is empty and therefore absent. A `make signoff` from a clean
+checkout of commit `faf0fa4` rebuilt the layout, gave SIGNOFF PASS with the
+record check passing (29 checks), and passed all its own checks (6 passed, 0
+failed, 30 minutes).
 
 Open points, none of them a failing check:
 
