@@ -11,6 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# clock slew on every pin of the tree, the specification's limit at TT, held at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # scan enable held low in functional operation, which also leaves every clock gate to its own enable
 set_case_analysis 0 [get_ports scan_en]
 

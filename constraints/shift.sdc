@@ -11,6 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# clock slew on every pin of the tree, the specification's limit at TT, held at every corner
+set_max_transition 60 -clock_path [all_clocks]
+
 # scan enable held high for the whole shift, which selects the scan input of every flop and opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
 

@@ -444,6 +444,43 @@ Clock gates (wrapper ``dpd_clock_gate`` on ``ICGx1_ASAP7_75t_L``, with
 and the readback registers. Each gate opens only in the cycles in which its
 registers load.
 
+Memory enables
+--------------
+
+An SRAM's chip enable (``ce_in``) is high only in a cycle in which the SRAM is
+read or written, and low in every other cycle. The SRAMs take most of the
+block's power in the workload, and an enabled cycle draws their access energy
+whether or not the data is used, so the enables are part of the power budget. Cycles are counted as for the datapath, with stage 2 of a word being
+the cycle after the input register takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Enabled in a cycle in which
+   * - table SRAM of phase *p*
+     - the word in stage 2 is not muted (the lookup reads its entry), or the
+       word in stage 2 is muted and a table access to table *p* reads or
+       writes its word
+   * - index memory
+     - capture writes an index word (the 256 words of the index window), the
+       correlators read a word, or capture is idle and firmware reads the
+       index memory
+   * - residual memory
+     - capture writes a residual word (the 256 words of the residual window),
+       the correlators read a word, or capture is idle and firmware reads the
+       residual memory
+
+Hence every SRAM is idle in the guard period while no table or memory access
+is in flight, the table SRAMs are idle in every muted cycle without a table
+access, and the capture memories are idle while capture is idle, while it is
+armed and waiting for the index window, and in the words of a capture that lie
+outside their own window. A snapshot enables each capture memory in exactly
+256 write cycles and 256 / (8 / ``CORR_WIDTH``) read cycles. A table access
+enables only its own table, in one cycle for a read and two for a write
+(its read and its write). A cycle in which an access loses the port enables
+nothing.
+
 Floorplan
 ---------
 
