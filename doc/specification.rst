@@ -489,8 +489,13 @@ cells of the scan-replaced netlist and the ten macros fill 48% of the core
 area. The outline is set from the count of the first synthesis and is frozen
 with the RTL.
 
-The trial synthesis at ``CORR_WIDTH`` 8 gave 31,007 cells, 5,055 um2 with scan
-flops, against the 50,000 cells of the first estimate. With 8,427 um2 of
+The planned size is 31,000 cells, the count of the trial synthesis at
+``CORR_WIDTH`` 8 (31,007 cells, 5,055 um2 with scan flops). The first
+estimate was 50,000 cells. The design is smaller because the correlator banks
+came out at 22,000 cells against the 30,000 estimated, and the datapath and
+control at half to two thirds of their estimates. Every width from 2 to 8 was
+under the estimate, and 8 is the largest that the plan allows, so the size was
+taken as it came, with nothing added or removed. With 8,427 um2 of
 macros by their LEF outlines, 48% utilization needs a core of 28,100 um2. The
 core is 239.22 x 117.45 um (435 rows) inside a die of 243.54 x 121.77 um.
 

@@ -1,8 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is 50,000 cells; this is the ceiling at twice that
-cells = 100000
+# planned size is 31,000 cells, as the trial synthesis at correlator width 8 gave;
+# this is the ceiling at twice that
+cells = 62000
 
 [limits]
 ir_drop_pct = 3
@@ -89,3 +90,10 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline, frozen with the RTL: twice as wide as tall, 48% utilization of the
+# scan-replaced netlist and the ten macros over the core (243.54 x 121.77 um)
+[[goal]]
+figure = "die_area_um2"
+min = 29600
+max = 29700

@@ -33,8 +33,10 @@ Open points, none of them a failing check:
 
 - Hold at FF has 5.7 ps of slack, and every slack through the SRAMs rests on
   their typical-only view derated by 10%, so those figures are estimates.
-- The design has 30,986 logic cells against the 50,000 of the first estimate,
-  at `CORR_WIDTH` 8, the largest width allowed (`runs/synthesis_counts.rst`).
+- The planned size is 31,000 cells, the trial synthesis at `CORR_WIDTH` 8,
+  the largest width allowed. The first estimate was 50,000 cells; the
+  correlator banks, datapath and control came out smaller than estimated, and
+  nothing was added or removed to meet it (`runs/synthesis_counts.rst`).
 - Two control mutants survive: an SRAM chip enable stuck at 1, which only adds
   idle reads that no port shows.
 - The abstract and timing models have not been used at a chip level or
@@ -61,7 +63,7 @@ column says otherwise.
 | outline | 2:1 | 243.54 x 121.77 um | sign-off goals |
 | signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
 | DRC, LVS | no marker beyond a stock block's | none | sign-off, drc and lvs |
-| cells | planned 50,000 | 31,007 synthesized, 35,822 placed | sign-off, size |
+| cells | planned 31,000 (first estimate 50,000), ceiling 62,000 | 31,007 synthesized, 35,822 placed | sign-off, size |
 | power at TT over the workload | none set | 71.4 mW, 62.7 mW of it in the SRAMs | sign-off, power |
 | mapper paths, worst slack at SS | reported at hand-off | +184.7 ps, longest net 121.7 um | `make mapper_report`, `doc/integration.rst` |
 | coverage | 90% of lines and branches | 100% lines, 98.6% branches | sign-off, coverage |
