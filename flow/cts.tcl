@@ -12,8 +12,10 @@ set_wire_rc -clock -layer M5
 # srams off the tree
 # The tree builder gives macros a tree of their own, which clocked them well before the
 # registers. Each SRAM's clock pin leaves its net here, and once the tree stands it gets a
-# buffer of its own, driven from the branch of the register leaf nearest to its pin and
-# placed halfway between, since its 25 fF on a register leaf would slow that leaf by some 40 ps.
+# buffer of its own, driven from the branch of the register leaf nearest to its pin, since
+# its 25 fF on a register leaf would slow that leaf by some 40 ps. The buffer stands beside
+# the leaf buffer and drives the long wire to the SRAM itself. Placed halfway, it hung up to
+# 21 um of wire on the branch, whose slew reached 53 ps at SS.
 set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
@@ -70,7 +72,7 @@ foreach entry $srams {
     [$buffer findITerm Y] connect $net
     $pin connect $net
     lassign [$leaf getLocation] x y
-    $buffer setLocation [expr {($x + [$box xMin]) / 2}] [expr {($y + [$box yMin]) / 2}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "cts: %s on %s, beside %s, %.1f um from its pin" [[$pin getInst] getName] [$net getName] [$leaf getName] \
         [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
@@ -85,13 +87,43 @@ read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# tree buffers sized for slew
+# The tree builder holds the slew at the registers to its target but not inside the tree,
+# where one BUFx8 branch drove thirteen leaf buffers and two SRAM buffers at 59 ps at SS,
+# against the limit of 60 ps on every clock pin. Each tree buffer whose loads see more than
+# 48 ps at SS by this estimate takes the next larger buffer, which leaves room for the
+# step to routed and extracted wires.
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+for {set round 0} {$round < 3} {incr round} {
+    set resized {}
+    foreach inst [get_cells -filter "ref_name =~ BUF*"] {
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        if {![sta::is_clock $output]} {
+            continue
+        }
+        set worst 0.0
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+        set size [lsearch $tree_sizes [get_property $inst ref_name]]
+        if {$worst > 48.0 && $size >= 0 && $size < [llength $tree_sizes] - 1} {
+            replace_cell $inst [lindex $tree_sizes [expr {$size + 1}]]
+            lappend resized [format "%s (%.1f ps)" [get_name $inst] $worst]
+        }
+    }
+    if {![llength $resized]} {
+        break
+    }
+    puts "cts: [llength $resized] tree buffers upsized for slew: [join $resized {, }]"
+    estimate_parasitics -placement
+}
+
 # aclk delayed to the mean arrival of clk
 # The small aclk tree ends some 200 ps before clk's, and every crossing between the two
 # would carry that as skew. Buffers by the aclk pin, ahead of its tree, close the gap at SS
-# to within half a buffer. The aim is 30 ps before clk's estimated mean: routed and extracted,
-# clk's tree came out 38 ps earlier than its estimate here, on global routes too, and the
-# chain of cells 9 ps earlier, which left aclk 32 ps late.
-set target [expr {[mean_clock_arrival clk slow] - 30.0}]
+# to within half a buffer. The aim is 20 ps before clk's estimated mean: routed and extracted,
+# aclk came out 18 to 24 ps later against clk than estimated here, on three layouts.
+set target [expr {[mean_clock_arrival clk slow] - 20.0}]
 set port [$block findBTerm aclk]
 lassign [$port getFirstPinLocation] found x y
 set location [list [expr {double($x) / [$block getDbUnitsPerMicron] + 3.0}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
@@ -107,7 +139,7 @@ while {$gap > $step / 2} {
     set gap $left
     incr count
 }
-puts [format "cts: %d buffers ahead of the aclk tree, mean arrival %.1f ps after clk's at SS" $count [expr {-$gap - 30.0}]]
+puts [format "cts: %d buffers ahead of the aclk tree, mean arrival %.1f ps after clk's at SS" $count [expr {-$gap - 20.0}]]
 
 # setup, then hold at both corners
 # The SRAM inputs need 50 ps of hold at every corner. The margin covers the step from

@@ -27,7 +27,10 @@ repair_design -slew_margin 10 -cap_margin 10
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 5
+
+# Hold is repaired to 10 ps on the global routes. Extraction took back 2 to 4 ps of that, and
+# a chip's flat timing can read the block's hold a few picoseconds worse than the block alone.
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt
 
