@@ -46,3 +46,48 @@ xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	  $(RTL_FILES) $(ICG_MODEL) $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS))
 	$(if $(XCHECK_NETLIST),$(call sim_check,xcheck_tb,$(XCHECK_DIR)/netlist.log,$(SIM_GATE_FLAGS) --timescale 1ps/100fs \
 	  $(CELL_MODELS) $(MACRO_MODELS) rtl/dpd_dac_order_pkg.sv $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS)))
+
+# sram enables under the sign-off bench's stimulus, checked at the macro pins of the rtl and of the routed netlist
+# The bench's capture run passes only in the simulator's verilated build, so this check is built with verilate.
+ENABLES_DIR := $(CHECKS_DIR)/enables
+ENABLES_RTL := $(RTL_FILES)
+ENABLES_NETLIST := $(FLOW_DIR)/route/$(TOP).v
+ENABLES_SOURCES := tb/peterhead_dpd_tb_pkg.sv tb/peterhead_dpd_tb.sv tests/enables/enable_check_pkg.sv tests/enables/sram_enable_check.sv
+ENABLES_RUNS := workload lookup_edges tables capture.3 capture.2054 capture_errors collisions
+ENABLES_LEVELS := rtl $(if $(ENABLES_NETLIST),netlist)
+ENABLES_PASS := ^enables: 10 of 10 SRAMs .*, 0 errors$$
+
+.PHONY: enables
+
+enables: $(foreach level,$(ENABLES_LEVELS),$(foreach run,$(ENABLES_RUNS),$(ENABLES_DIR)/$(level)/$(run).log))
+
+# $(1) build folder, $(2) design sources
+define enables_build
+@mkdir -p $(1)
+$(SIM) verilate --binary --timing --timescale 1ps/1ps -Wno-fatal --x-initial unique --x-assign unique \
+  --build-jobs $(SIM_THREADS) --top-module peterhead_dpd_tb --Mdir $(1) -o bench $(2) $(ENABLES_SOURCES) \
+  > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+endef
+
+# one run: $(1) bench binary, $(2) log, $(3) run name, test.D giving +test=test +delays=D
+define enables_run
+$(1) +verilator+seed+1 +verilator+rand+reset+2 +corr_width=$(CORR_WIDTH) \
+  +test=$(basename $(3)) $(if $(suffix $(3)),+delays=$(patsubst .%,%,$(suffix $(3)))) > $(2) 2>&1; status=$$?; cat $(2); \
+  if [ $$status -ne 0 ]; then exit $$status; fi; \
+  grep -q '^BENCH PASS$$' $(2) || { echo "$(2): the bench did not pass"; exit 1; }; \
+  grep -q '$(ENABLES_PASS)' $(2) || { echo "$(2): no enables result with 0 errors"; exit 1; }
+endef
+
+$(ENABLES_DIR)/rtl/bench: FORCE
+	$(call enables_build,$(@D),$(ENABLES_RTL) $(ICG_MODEL) $(MACRO_MODELS))
+
+# the routed netlist is read as it stands, so this check never starts the layout flow
+$(ENABLES_DIR)/netlist/bench: $(CELL_MODELS) FORCE
+	@test -f $(ENABLES_NETLIST) || { echo "enables: no netlist $(ENABLES_NETLIST)"; exit 1; }
+	$(call enables_build,$(@D),$(CELL_MODELS) $(MACRO_MODELS) $(ENABLES_NETLIST))
+
+$(ENABLES_DIR)/rtl/%.log: $(ENABLES_DIR)/rtl/bench FORCE
+	$(call enables_run,$<,$@,$*)
+
+$(ENABLES_DIR)/netlist/%.log: $(ENABLES_DIR)/netlist/bench FORCE
+	$(call enables_run,$<,$@,$*)
