@@ -73,7 +73,7 @@ $(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 CI_DIR := build/ci
-CI_STEPS := model_tests function_checks detail_place equiv_layout early_signoff check_floorplan
+CI_STEPS := model_tests function_checks enables_rtl detail_place equiv_layout early_signoff check_floorplan
 
 .PHONY: ci $(filter-out detail_place equiv_layout check_floorplan,$(CI_STEPS))
 
@@ -86,6 +86,10 @@ model_tests:
 function_checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
+# the SRAM enables at the macro pins, on the rtl alone
+enables_rtl:
+	$(MAKE) --no-print-directory enables ENABLES_NETLIST=
+
 early_signoff: $(FLOW_DIR)/detail_place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place/$(TOP).def --out $(CI_DIR)/early
 
@@ -95,14 +99,15 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 
 -include tools/sim.mk
 -include flow/handoff.mk
+-include flow/reports.mk
 
 # sign-off
 # Rebuilds the level from the RTL to the GDS, runs the sign-off command on it, and
 # then the project's own checks: scan shift through every chain of the routed
-# netlist, the four-state reset run of the RTL and the routed netlist, the
-# floorplan, scan and Vt rules on the routed DEF, and the clock skew and slew
-# report at every corner.
-SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed routed_rules clock_report
+# netlist, the four-state reset run of the RTL and the routed netlist, the SRAM
+# enables of the RTL and the routed netlist, the floorplan, scan and Vt rules on the
+# routed DEF, the clock skew and slew report and the hold path report at every corner.
+SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths
 
 .PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
 
@@ -119,5 +124,6 @@ xcheck_routed: $(FLOW_DIR)/route/$(TOP).odb
 	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_DIR)/route/$(TOP).v
 
 routed_rules: $(FLOW_DIR)/route/$(TOP).odb
+	python3 scripts/dac_order.py --check
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/scan_swap/$(TOP).def --placed $(FLOW_DIR)/route/$(TOP).def
 	python3 scripts/slvt_share.py $(FLOW_DIR)/route/$(TOP).def

@@ -616,3 +616,43 @@ budgets count from the mean clock arrival at the registers.
    * - AXI input to register, register to AXI output
      - 802 ps
      - 1627.6 − 800 − 25
+
+SRAM views and hold
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have a typical view only. It gives 218 ps from clock to output and
+50 ps of setup and hold on every input, independent of slew and load, and the
+constraints derate its delays by 10% either way at every corner. The kit's
+cells take 0.75 to 0.78 of their TT delay at FF and 1.35 to 1.40 times it at
+SS (clock to output of ``DFFHQNx1``, ``BUFx4`` and ``NAND2x1``, mid-table). An
+SRAM whose timing scaled like them would differ from the view as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As timed
+     - Scaled to SS
+     - Scaled to FF
+     - Effect on hold
+   * - clock to output, early
+     - 196 ps
+     - 294 ps
+     - 164 ps
+     - at FF the view is 32 ps late, so a path from an SRAM output needs
+       32 ps of slack beyond the check
+   * - hold at an input
+     - 50 ps
+     - 70 ps
+     - 38 ps
+     - at SS the view is 20 ps short, so a path into an SRAM needs 20 ps of
+       slack beyond the check; at FF the view is 12 ps pessimistic
+
+These are the margins that the view's error calls for. On the layout of
+commit ``88e7de2`` the worst hold slack from an SRAM output is 167.3 ps at SS
+and 179.9 ps at FF (into ``word_index`` of the capture unit), and into an SRAM
+input 92.8 ps at SS and 20.4 ps at FF (the index memory's write enable). Each
+exceeds its margin several times, and none of the ten worst hold paths at FF
+in either mode passes through an SRAM, so the flow's hold repair keeps its
+uniform margin and takes no SRAM target. The hold path report of every
+routed layout gives these figures again.

@@ -64,6 +64,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
 # own checks of the placed design
 check_floorplan: $(FLOW_DIR)/detail_place/$(TOP).odb
+	python3 scripts/dac_order.py --check
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/scan_swap/$(TOP).def --placed $(FLOW_DIR)/detail_place/$(TOP).def
 	python3 scripts/slvt_share.py $(FLOW_DIR)/detail_place/$(TOP).def
 
@@ -96,30 +97,40 @@ $(GDS_DIR)/$(TOP).gds: $(GDS_DIR)/inputs.sha256
 	@cat $(GDS_DIR)/usage.txt
 
 # clock arrival and slew on the routed layout, each mode at each corner
-# A report that fails still leaves its text, and pass is written only when all have passed.
+# A report that fails still leaves its text, one that could not run is removed so that it runs
+# again, and pass is written only when all have passed.
+# The SDC of each mode can be replaced (CLOCK_SDC_func, CLOCK_SDC_shift) to try a report on other limits.
 CLOCK_REPORT_DIR := $(FLOW_DIR)/clock_report
 CLOCK_CASES := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)_$(corner)))
 CLOCK_LIBS_SS = $(LIB_FILES)
 CLOCK_LIBS_TT = $(TYPICAL_LIB_FILES)
 CLOCK_LIBS_FF = $(FAST_LIB_FILES)
+CLOCK_SDC_func := constraints/func.sdc
+CLOCK_SDC_shift := constraints/shift.sdc
+CLOCK_THREADS := 4
 .PHONY: clock_report
 clock_report: $(CLOCK_REPORT_DIR)/pass
 
 $(CLOCK_REPORT_DIR)/inputs.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
-	$(call stamp,$(FLOW_DIR)/route/$(TOP).def $(FLOW_DIR)/route/$(TOP).spef scripts/clock_report.tcl $(SDC_FILES),$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES))
+	$(call stamp,$(FLOW_DIR)/route/$(TOP).def $(FLOW_DIR)/route/$(TOP).spef scripts/clock_report.tcl $(SDC_FILES) \
+	  $(CLOCK_SDC_func) $(CLOCK_SDC_shift),$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES))
 
 $(CLOCK_REPORT_DIR)/%.txt: $(CLOCK_REPORT_DIR)/inputs.sha256
 	@echo "clock report: $*"
+	@rm -f $@ $(CLOCK_REPORT_DIR)/$*.status
 	@CLOCK_DEF=$(FLOW_DIR)/route/$(TOP).def CLOCK_SPEF=$(FLOW_DIR)/route/$(TOP).spef \
 	  CLOCK_LIBS="$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))" CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
-	  CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CLOCK_REPORT=$@ \
-	  openroad -exit -no_splash scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1; \
-	  echo $$? > $(CLOCK_REPORT_DIR)/$*.status
+	  CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_SDC=$(CLOCK_SDC_$(word 1,$(subst _, ,$*))) CLOCK_REPORT=$@ \
+	  openroad -exit -no_splash -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1; \
+	  status=$$?; echo $$status > $(CLOCK_REPORT_DIR)/$*.status; test $$status -le 1 || rm -f $@
 
 $(CLOCK_REPORT_DIR)/pass: $(foreach case,$(CLOCK_CASES),$(CLOCK_REPORT_DIR)/$(case).txt)
 	@rm -f $@
 	@for case in $(CLOCK_CASES); do \
-	  grep -h -E "FAIL|over target|clock report:" $(CLOCK_REPORT_DIR)/$$case.txt | sed "s/^/$$case: /"; \
+	  grep -h -E "FAIL|over target|clock report:" $(CLOCK_REPORT_DIR)/$$case.txt 2>/dev/null | sed "s/^/$$case: /"; \
+	  grep -q "^clock report:" $(CLOCK_REPORT_DIR)/$$case.txt 2>/dev/null \
+	    || { echo "$$case: no report, exit $$(cat $(CLOCK_REPORT_DIR)/$$case.status)"; \
+	    tail -n 5 $(CLOCK_REPORT_DIR)/$$case.log; }; \
 	done
 	@for case in $(CLOCK_CASES); do test "$$(cat $(CLOCK_REPORT_DIR)/$$case.status)" = 0 || exit 1; done
 	@touch $@

@@ -1,4 +1,4 @@
-# Clock arrival and slew of the built tree, one corner and one mode a session.
+# Clock arrival, skew and slew of the built tree, one corner and one mode a session.
 #
 #   openroad -exit -no_splash scripts/clock_report.tcl
 #
@@ -6,9 +6,11 @@
 # parasitics; estimated from the placement when empty), CLOCK_LIBS, CLOCK_CORNER (SS, TT or
 # FF), CLOCK_MODE and CLOCK_SDC, CLOCK_REPORT (output file), and the limits CLOCK_PORT_SKEW_PCT
 # (5, the share of each clock's period by which a port register may stand off the clock's
-# mean arrival), CLOCK_SLEW_PS (60, at TT) and the build targets CLOCK_GROUP_SKEW_PS (25, at
-# SS), CLOCK_LEAF_SLEW_PS (50, at TT) and CLOCK_MATCH_PS (30, aclk against clk).
-# Exits 1 where a sign-off figure is over, and 2 where the inputs can't be read.
+# mean arrival) and the build targets CLOCK_GROUP_SKEW_PS (25, at SS), CLOCK_LEAF_SLEW_PS
+# (50, at TT) and CLOCK_MATCH_PS (30, aclk against clk). The clock slew limit is the
+# clock-path max transition that the SDC sets for each clock, judged at every corner.
+# Exits 1 where a sign-off figure is over, and 2 where the inputs can't be read or the SDC
+# sets no clock slew limit.
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -24,7 +26,6 @@ proc setting {name {default ""}} {
 set corner [setting CLOCK_CORNER]
 set mode [setting CLOCK_MODE]
 set port_skew_pct [setting CLOCK_PORT_SKEW_PCT 5]
-set slew_limit [setting CLOCK_SLEW_PS 60]
 set group_target [setting CLOCK_GROUP_SKEW_PS 25]
 set leaf_target [setting CLOCK_LEAF_SLEW_PS 50]
 set match_target [setting CLOCK_MATCH_PS 30]
@@ -38,6 +39,20 @@ if {[catch {
         read_liberty $lib
     }
     read_def [setting CLOCK_DEF]
+
+    # set_max_transition hands each clock's limit to set_slew_limit_clk, so the limits are
+    # recorded there and the pins are judged against exactly what the timer took from the SDC
+    rename sta::set_slew_limit_clk sta::set_slew_limit_clk_sdc
+    proc sta::set_slew_limit_clk {clock transition path_type min_max limit} {
+        if {$path_type eq "clk" && $min_max eq "max"} {
+            set edges [expr {$transition eq "rise_fall" ? {rise fall} : [list $transition]}]
+            foreach edge $edges {
+                dict set ::clock_slew_limits [get_name $clock] $edge [sta::time_sta_ui $limit]
+            }
+        }
+        sta::set_slew_limit_clk_sdc $clock $transition $path_type $min_max $limit
+    }
+    set ::clock_slew_limits {}
     set ::clock_tree_built 1
     read_sdc [setting CLOCK_SDC]
     source $::env(SET_RC_TCL)
@@ -52,6 +67,10 @@ if {[catch {
     sta::worst_slack_cmd max
 } message]} {
     puts stderr "clock_report: $message"
+    exit 2
+}
+if {![dict size $clock_slew_limits]} {
+    puts stderr "clock_report: [setting CLOCK_SDC] sets no clock-path max transition"
     exit 2
 }
 
@@ -74,10 +93,12 @@ proc mean {values} {
 }
 
 # register clock pins of a clock, without macros and clock gates, as the port budgets count them
+# The SRAMs' Liberty marks them as memories and not as macros.
 proc sinks {clock} {
     set found {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {[get_property [$pin instance] is_macro] || [string match ICG* [get_property [$pin instance] ref_name]]} {
+        set instance [$pin instance]
+        if {[get_property $instance is_memory] || [get_property $instance is_macro] || [string match ICG* [get_property $instance ref_name]]} {
             continue
         }
         set time [latency $pin]
@@ -212,31 +233,141 @@ if {[dict exists $clocks clk] && [dict exists $clocks aclk]} {
 }
 
 # slew at every pin of the clock network
-# Buffers, inverters, clock gates and the clock pins of registers and macros, rise and fall.
-set worst {0.0 ""}
-set worst_sink {0.0 ""}
-set count 0
+set limits {}
+dict for {clock edges} $clock_slew_limits {
+    dict for {edge value} $edges {
+        lappend limits [format "%s %s %.1f ps" $clock $edge $value]
+    }
+}
+say "clock slew limit from the SDC: [join $limits {; }]"
+
+set kinds {
+    buffer_input "buffer and inverter inputs"
+    buffer_output "buffer and inverter outputs"
+    gate "clock gate pins"
+    logic "other clock logic pins"
+    register "register clock pins"
+    macro "macro clock pins"
+}
+set pins {}
+set unlimited 0
 foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin]} {
         continue
     }
-    incr count
-    set slew [get_property $pin slew_max]
-    if {$slew > [lindex $worst 0]} {
-        set worst [list $slew [get_full_name $pin]]
+    set instance [$pin instance]
+    if {[get_property $instance is_memory]} {
+        set kind macro
+    } elseif {[get_property $pin is_register_clock]} {
+        set kind register
+    } elseif {[get_property $instance is_clock_gate]} {
+        set kind gate
+    } elseif {[get_property $instance is_buffer] || [get_property $instance is_inverter]} {
+        set kind [expr {[get_property $pin direction] eq "input" ? "buffer_input" : "buffer_output"}]
+    } else {
+        set kind logic
     }
-    set cell [get_property [$pin instance] ref_name]
-    if {[get_property $pin direction] eq "input" && ![regexp {^(BUF|INV|ICG)} $cell] && $slew > [lindex $worst_sink 0]} {
-        set worst_sink [list $slew [get_full_name $pin]]
+
+    # tightest limit of the clocks that reach the pin
+    set limit {rise "" fall ""}
+    foreach clock [get_property $pin clocks] {
+        set name [get_name $clock]
+        if {![dict exists $clock_slew_limits $name]} {
+            continue
+        }
+        dict for {edge value} [dict get $clock_slew_limits $name] {
+            if {[dict get $limit $edge] eq "" || $value < [dict get $limit $edge]} {
+                dict set limit $edge $value
+            }
+        }
     }
+    set slews [list rise [get_property $pin slew_max_rise] fall [get_property $pin slew_max_fall]]
+    set margins {}
+    dict for {edge value} $limit {
+        if {$value ne ""} {
+            lappend margins [expr {[dict get $slews $edge] - $value}]
+        }
+    }
+    if {![llength $margins]} {
+        incr unlimited
+        continue
+    }
+    lappend pins [list [get_full_name $pin] [get_property $instance ref_name] $kind {*}[dict values $slews] \
+        {*}[dict values $limit] [tcl::mathfunc::max {*}$margins]]
 }
-say [format "clock network: %d pins, worst slew %.1f ps at %s" $count {*}$worst]
-say [format "register and macro clock pins: worst slew %.1f ps at %s" {*}$worst_sink]
-if {$corner eq "TT"} {
-    judge "clock slew, every pin of the tree" [lindex $worst 0] $slew_limit limit
-    judge "clock slew at the leaves" [lindex $worst_sink 0] $leaf_target target
+if {$unlimited} {
+    say "$unlimited clock network pins on clocks without a slew limit, not judged"
+}
+
+say [format "clock network: %d pins judged, rise and fall" [llength $pins]]
+foreach {kind label} $kinds {
+    set members [lsearch -all -inline -index 2 $pins $kind]
+    if {![llength $members]} {
+        if {$kind eq "register"} {
+            say [format "%-28s none found  FAIL" $label]
+            incr over
+        } else {
+            say [format "%-28s none" $label]
+        }
+        continue
+    }
+    set worst [lindex [lsort -real -decreasing -index 7 $members] 0]
+    set count 0
+    foreach member $members {
+        if {[lindex $member 7] > 0} {
+            incr count
+        }
+    }
+    if {$count} {
+        incr over
+    }
+    say [format "%-28s %5d pins, worst %5.1f ps (%+5.1f ps to its limit) at %s, %d over  %s" $label \
+        [llength $members] [expr {max([lindex $worst 3], [lindex $worst 4])}] [lindex $worst 7] [lindex $worst 0] \
+        $count [expr {$count ? "FAIL" : "pass"}]]
 }
 say ""
-say [expr {$over ? "clock report: $over figures over their sign-off limits" : "clock report: every sign-off figure met"}]
+
+set ranked [lsort -real -decreasing -index 7 $pins]
+set failing {}
+foreach member $ranked {
+    if {[lindex $member 7] <= 0} {
+        break
+    }
+    lappend failing $member
+}
+proc pin_line {member} {
+    lassign $member name cell kind rise fall rise_limit fall_limit
+    set limits {}
+    foreach value [list $rise_limit $fall_limit] {
+        lappend limits [expr {$value eq "" ? "none" : [format %.1f $value]}]
+    }
+    format "  %-64s %-20s rise %5.1f fall %5.1f ps, limit %s ps" $name $cell $rise $fall [join $limits /]
+}
+say "pins over the clock slew limit: [llength $failing]"
+foreach member $failing {
+    say [pin_line $member]
+}
+say ""
+say "ten worst pins against the limit"
+foreach member [lrange $ranked 0 9] {
+    say [pin_line $member]
+}
+say ""
+
+# build target at the leaves, typical corner only
+set leaves [concat [lsearch -all -inline -index 2 $pins register] [lsearch -all -inline -index 2 $pins macro]]
+set worst_leaf {0.0 ""}
+foreach member $leaves {
+    set slew [expr {max([lindex $member 3], [lindex $member 4])}]
+    if {$slew > [lindex $worst_leaf 0]} {
+        set worst_leaf [list $slew [lindex $member 0]]
+    }
+}
+say [format "register and macro clock pins: worst slew %.1f ps at %s" {*}$worst_leaf]
+if {$corner eq "TT"} {
+    judge "clock slew at the leaves" [lindex $worst_leaf 0] $leaf_target target
+}
+say ""
+say [expr {$over ? "clock report: figures over their sign-off limits: $over" : "clock report: every sign-off figure met"}]
 close $out
 exit [expr {$over ? 1 : 0}]
