@@ -106,8 +106,10 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 # then the project's own checks: scan shift through every chain of the routed
 # netlist, the four-state reset run of the RTL and the routed netlist, the SRAM
 # enables of the RTL and the routed netlist, the floorplan, scan and Vt rules on the
-# routed DEF, the clock skew and slew report and the hold path report at every corner.
-SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths
+# routed DEF, the clock skew and slew report and the hold path report at every corner,
+# and last the hand-off views with their read-back, the chip-level trial and the
+# mapper report.
+SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff
 
 .PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
 

@@ -26,6 +26,7 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
+# the SRAMs have a typical view only, read at every corner, so their cell delays get 10 % either way
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
 

@@ -2,7 +2,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
+set corner $::env(MAPPER_CORNER)
+foreach lib $::env(MAPPER_LIBS) {
     read_liberty $lib
 }
 read_def $::env(MAPPER_DEF)
@@ -59,7 +60,16 @@ foreach group $groups {
         lappend nets_of_paths $nets
         lappend all_nets {*}$nets
     }
-    dict set found $label [list [llength $from] [llength $ends] [tcl::mathfunc::min {*}$slacks] $nets_of_paths]
+    set count [llength $ends]
+
+    # a new search frees the path ends of the last one
+    set hold_ends [find_timing_paths -from $from -to $to -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $hold_ends] != $count} {
+        error "mapper report: $count setup and [llength $hold_ends] hold paths for $label"
+    }
+    set hold_slacks [lmap end $hold_ends { sta::time_sta_ui [$end slack] }]
+    dict set found $label [list [llength $from] $count [tcl::mathfunc::min {*}$slacks] \
+        [tcl::mathfunc::min {*}$hold_slacks] $nets_of_paths]
 }
 
 # routed length of every net, from the detailed route in the DEF
@@ -80,18 +90,18 @@ foreach net [lsort -unique $all_nets] {
 }
 
 set report [open $::env(MAPPER_REPORT) w]
-puts $report "mapper paths on $::env(MAPPER_DEF) with $::env(MAPPER_SPEF), SS, $::env(MAPPER_SDC)"
+puts $report "mapper paths on $::env(MAPPER_DEF) with $::env(MAPPER_SPEF), $corner, $::env(MAPPER_SDC)"
 puts $report ""
-puts $report [format "%-30s %6s %5s %9s %5s %11s %10s %11s %11s" \
-    paths starts ends "slack ps" nets "longest um" "median um" "total um" "path max um"]
+puts $report [format "%-30s %6s %5s %9s %9s %5s %10s %10s %11s %11s" \
+    paths starts ends "setup ps" "hold ps" nets "net max um" "path max" "path median" "total um"]
 dict for {label figures} $found {
-    lassign $figures starts ends worst nets_of_paths
+    lassign $figures starts ends worst hold_worst nets_of_paths
     set nets [lsort -unique [concat {*}$nets_of_paths]]
     set net_lengths [lmap net $nets { dict get $lengths $net }]
     set path_lengths [lmap path_nets $nets_of_paths { tcl::mathop::+ 0.0 {*}[lmap net $path_nets { dict get $lengths $net }] }]
-    puts $report [format "%-30s %6d %5d %9.1f %5d %11.1f %10.1f %11.1f %11.1f" \
-        $label $starts $ends $worst [llength $nets] [tcl::mathfunc::max {*}$net_lengths] [median $net_lengths] \
-        [tcl::mathop::+ {*}$net_lengths] [tcl::mathfunc::max {*}$path_lengths]]
+    puts $report [format "%-30s %6d %5d %9.1f %9.1f %5d %10.1f %10.1f %11.1f %11.1f" \
+        $label $starts $ends $worst $hold_worst [llength $nets] [tcl::mathfunc::max {*}$net_lengths] \
+        [tcl::mathfunc::max {*}$path_lengths] [median $path_lengths] [tcl::mathop::+ {*}$net_lengths]]
 }
 close $report
 puts [exec cat $::env(MAPPER_REPORT)]
