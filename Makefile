@@ -113,8 +113,9 @@ SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_
 
 .PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
 
+# The own checks run up to three sessions of four threads side by side.
 signoff:
-	scripts/run_steps.sh $(SIGNOFF_STEPS)
+	STEP_JOBS=3 scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff_run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

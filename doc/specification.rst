@@ -649,7 +649,7 @@ SRAM whose timing scaled like them would differ from the view as follows.
        slack beyond the check; at FF the view is 12 ps pessimistic
 
 These are the margins that the view's error calls for. On the layout of
-commit ``88e7de2`` the worst hold slack from an SRAM output is 167.3 ps at SS
+commit ``15b0f5b`` the worst hold slack from an SRAM output is 167.3 ps at SS
 and 179.9 ps at FF (into ``word_index`` of the capture unit), and into an SRAM
 input 92.8 ps at SS and 20.4 ps at FF (the index memory's write enable). Each
 exceeds its margin several times, and none of the ten worst hold paths at FF

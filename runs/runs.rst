@@ -82,3 +82,33 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,530.5
      - ``third_full_pass.rst``
+   * - east bank guide over the empty east strip (trial, not kept)
+     - ``718e82f``, guide moved 10 um east
+     - routed, extracted
+     - +15.2 (+6.8 at global route)
+     - 0
+     - +4.9
+     - 0
+     - 0 router
+     - not recorded
+     - ``east_bank_guide.rst``
+   * - clock slew limit in the SDC, hold margin 10 ps at routing (trial)
+     - ``718e82f`` with the trial's changes
+     - routed, extracted
+     - +18.2
+     - 0
+     - +8.8
+     - 0
+     - 0 router
+     - not recorded
+     - ``fourth_full_pass.rst``
+   * - tree sized for slew, hold margin 10 ps; whole sign-off
+     - ``15b0f5b``
+     - GDS, SIGNOFF PASS
+     - +20.6 (sign-off)
+     - 0
+     - +7.85 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,549.8
+     - ``fourth_full_pass.rst``
