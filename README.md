@@ -20,52 +20,58 @@ The placed design is in `doc/layout.png`.
 ## Status
 
 The block is **signed off**: `signoff run signoff/peterhead_dpd.toml` ended
-in SIGNOFF PASS on the layout of commit `3df408f` (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable), and the project's
-own checks of `make signoff` passed on the same layout. The RTL is frozen at
-that commit, unchanged since `a8e534a` (`runs/third_full_pass.rst`).
-`signoff/pending` is empty and therefore absent. A `make signoff` from a clean
-checkout of commit `faf0fa4` rebuilt the layout, gave SIGNOFF PASS with the
-record check passing (29 checks), and passed all its own checks (6 passed, 0
-failed, 30 minutes).
+in SIGNOFF PASS on the layout of commit `15b0f5b` (28 checks passed; frozen,
+antenna, rebuilt, levels, faults and record not applicable), with its figures
+recorded in `runs/signoff.csv`, and the project's own checks of `make signoff`
+passed on the same layout (`runs/fourth_full_pass.rst`). The RTL is frozen at
+commit `3df408f`, unchanged since `a8e534a`. `signoff/pending` is empty and
+therefore absent.
 
 Open points, none of them a failing check:
 
-- Hold at FF has 5.7 ps of slack, and every slack through the SRAMs rests on
-  their typical-only view derated by 10%, so those figures are estimates.
+- Every slack through an SRAM rests on the SRAMs' typical-only view derated by
+  10%, and their power on the configuration's figures, so those figures are
+  **estimates**. The hold margins that the view's error calls for are derived
+  in the specification (section SRAM views and hold) and met by 72.8 ps and
+  147.9 ps.
+- Two control mutants survive the sign-off command's mutant check (an SRAM
+  chip enable stuck at 1). Its testbench may not look inside the design, and
+  neither mutant changes a port. The own check `make enables` catches both.
+- The testbench's capture run fails under the simulator's event-driven mode
+  and passes in the verilated build that sign-off uses; the cause has not been
+  found (`tools/README.rst`).
 - The planned size is 31,000 cells, the trial synthesis at `CORR_WIDTH` 8,
   the largest width allowed. The first estimate was 50,000 cells; the
   correlator banks, datapath and control came out smaller than estimated, and
   nothing was added or removed to meet it (`runs/synthesis_counts.rst`).
-- Two control mutants survive: an SRAM chip enable stuck at 1, which only adds
-  idle reads that no port shows.
-- The abstract and timing models have not been used at a chip level or
-  compared with flat chip timing (`doc/integration.rst`).
 
 ## Targets and results
 
-All figures are from the sign-off run of commit `3df408f` unless the source
-column says otherwise.
+All figures are from the sign-off run of commit `15b0f5b` unless the source
+column says otherwise. Figures marked (estimate) rest on the SRAMs'
+typical-only view.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| samples per cycle, sustained workload | at least 8 | 8 | bench `+test=workload` |
-| latency, input to DAC | at most 10 cycles | 7 | bench `+test=workload` |
-| `clk` setup at SS, 813.8 ps, 5% OCV, 25 ps uncertainty | slack ≥ 0 | +21.5 ps | sign-off, slack |
-| hold at FF, 8 ps uncertainty | slack ≥ 0 | +5.7 ps | sign-off, slack |
-| scan shift at 200 MHz | slack ≥ 0 | +655.4 ps setup at SS | sign-off, slack |
-| port-register skew | 40.7 ps (build target 25 ps per group at SS) | 8.6 ps; groups 4.5 to 8.9 ps at SS | sign-off, clocks; `make clock_report` |
-| clock slew at TT | 60 ps (build target 50 ps at the leaves) | 28.7 ps at the leaves, 41.5 ps on the tree | sign-off, clocks; `make clock_report` |
-| `aclk` mean arrival against `clk` | within 30 ps | 0.1 to 0.9 ps | `make clock_report` |
-| static IR drop | at most 3% per rail | 1.16% (8.1 mV) | sign-off, ir |
-| SLVT share | at most 28% | 6.0% | `scripts/slvt_share.py`, routed DEF |
+| samples per cycle, sustained workload | at least 8 | 8, busy from 3,559.2 to 7,678.9 ns | bench `+test=workload` |
+| latency, input to DAC | at most 10 cycles, constant | 7 | bench `+test=workload` |
+| `clk` setup at SS, 813.8 ps, 5% OCV, 25 ps uncertainty | slack ≥ 0 | +20.6 ps | sign-off, slack |
+| hold at FF, 8 ps uncertainty | slack ≥ 0 | +7.85 ps | sign-off, slack |
+| SRAM hold margins | 20 ps in at SS, 32 ps out at FF | 92.8 ps, 179.9 ps (estimate) | `make hold_paths` |
+| scan shift at 200 MHz | slack ≥ 0 | +549.3 ps setup at SS | sign-off, slack |
+| port-register skew | 40.7 ps (build target 25 ps per group at SS) | 15.6 ps; groups 1.5 to 14.0 ps at SS | sign-off, clocks; `make clock_report` |
+| clock slew | 60 ps at TT in sign-off, 60 ps on every pin at every corner in the SDC | 29.5 ps at the registers at TT; 45.9 ps on the tree at SS | sign-off, clocks; `make clock_report` |
+| `aclk` mean arrival against `clk` | within 30 ps | 0.7 to 2.2 ps in functional mode, at most 8.2 ps in scan shift | `make clock_report` |
+| static IR drop | at most 3% per rail | 1.16% (8.1 mV) (estimate) | sign-off, ir |
+| SLVT share | at most 28% | 5.5% | `scripts/slvt_share.py`, routed DEF |
 | utilization at floorplan | 48% | 47.98% | `scripts/check_floorplan.py` |
-| outline | 2:1 | 243.54 x 121.77 um | sign-off goals |
+| outline | 2:1, die area 29,600 to 29,700 um2 | 243.54 x 121.77 um, 29,656 um2 | sign-off, goals |
 | signal layers | M1 to M7 | M2 to M7 | sign-off, routing |
 | DRC, LVS | no marker beyond a stock block's | none | sign-off, drc and lvs |
-| cells | planned 31,000 (first estimate 50,000), ceiling 62,000 | 31,007 synthesized, 35,822 placed | sign-off, size |
-| power at TT over the workload | none set | 71.4 mW, 62.7 mW of it in the SRAMs | sign-off, power |
-| mapper paths, worst slack at SS | reported at hand-off | +184.7 ps, longest net 121.7 um | `make mapper_report`, `doc/integration.rst` |
+| cells | planned 31,000 (first estimate 50,000), ceiling 62,000 | 31,007 synthesized, 35,773 placed | sign-off, size |
+| power at TT over the workload | none set | 71.3 mW, 62.7 mW of it in the SRAMs (estimate) | sign-off, power |
+| mapper paths | reported at hand-off | setup +194.7 ps at SS, hold +25.9 ps at FF; longest path 197.6 um | `make mapper_report`, `doc/integration.rst` |
+| hand-off SDC against the source | equal slacks | within 0.001 ps, both modes, SS, TT and FF | `make handoff` |
 | coverage | 90% of lines and branches | 100% lines, 98.6% branches | sign-off, coverage |
 
 ## Layout of the repository
@@ -80,7 +86,7 @@ column says otherwise.
 | `flow/` | layout stages as Tcl scripts, with their make includes |
 | `tools/` | everything that names the implementation tools: synthesis script, make include, equivalence job, simulator targets; see `tools/README.rst` |
 | `scripts/` | generators and the project's own checks |
-| `tests/` | test inputs the project writes (`tests/cases/`), scan shift and reset benches |
+| `tests/` | test inputs the project writes (`tests/cases/`), scan shift, reset and SRAM enable checks, the chip-level harness |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | table of runs (`runs/runs.rst`) and a record of each run that decided something |
 
@@ -101,15 +107,20 @@ make ci
 ```
 
 It runs the reference model's tests, the sign-off command's lock, design,
-bench, coverage and mutant checks, the layout flow through detailed placement
-(which stops on an unconstrained endpoint, an SDC name that matches nothing,
-an illegal macro or an unconnected supply), equivalence of the placed netlist
-with the RTL, the early sign-off run on the placed DEF, and the floorplan and
-scan rules. It ends with a count of passed and failed steps.
+bench, coverage and mutant checks, the SRAM enable check on the RTL, the
+layout flow through detailed placement (which stops on an unconstrained
+endpoint, an SDC name that matches nothing, an illegal macro or an unconnected
+supply), equivalence of the placed netlist with the RTL, the early sign-off
+run on the placed DEF, and the floorplan, pin order and scan rules. It ends
+with a count of passed and failed steps.
 
 `make signoff` rebuilds the block from the RTL to the GDS, runs the whole
 sign-off, and then the project's own checks: scan shift through every routed
-chain, the four-state reset run of the RTL and the routed netlist, the
-floorplan, scan and Vt rules on the routed DEF, and the clock skew and slew
-report at SS, TT and FF. `make handoff` writes the GDS, abstract LEF, Liberty
-at SS, TT and FF, netlist, SPEF and SDC into `build/handoff/`.
+chain, the four-state reset run and the SRAM enable check of the RTL and the
+routed netlist, the floorplan, pin order, scan and Vt rules on the routed DEF,
+the clock skew and slew report and the hold path report at SS, TT and FF, and
+last `make handoff`. That writes the GDS, abstract LEF, Liberty at SS, TT and
+FF, netlist, SPEF and the SDC of each mode and corner into `build/handoff/`,
+reads each view back, checks the SDC against the source constraints, times the
+block from its abstract and models under a harness top, and writes the mapper
+report.
