@@ -545,6 +545,13 @@ arrival at SS, and the leaf slew to 50 ps at TT, which leaves margin to the
 sign-off limits of 40.7 ps and 60 ps. ``aclk`` feeds a small tree in the west
 region whose mean arrival matches that of ``clk`` within 30 ps.
 
+The constraints hold the clock slew to 60 ps on every pin of both trees, in
+both modes, and the tree is built to meet that at SS, where slews are
+largest. Each SRAM's clock buffer stands beside the leaf buffer that drives
+it and drives the wire to the SRAM itself, and every buffer inside the tree
+is sized so that its loads see at most 48 ps at SS by the placement estimate,
+which leaves room for the routed wires.
+
 Power
 -----
 
