@@ -117,8 +117,9 @@ SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_
 signoff:
 	STEP_JOBS=3 scripts/run_steps.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--release holds the run to the release bars
 signoff_run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 scan_shift_routed: $(FLOW_DIR)/route/$(TOP).odb
 	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=route

@@ -40,8 +40,9 @@ between the edges at the two ports adds to the paths between the clocks. When
 the edge at ``aclk`` comes later than the edge at ``clk``, the paths from
 ``clk`` to ``aclk`` lose hold slack and the paths from ``aclk`` to ``clk`` lose
 setup slack by the skew. When it comes earlier, the other two checks lose it.
-The worst slacks of these paths on the routed layout, with the uncertainty
-already taken off, are:
+The worst slacks of these paths on the layout of commit ``15b0f5b``, with the
+uncertainty already taken off, are below. ``make handoff`` writes them to
+``build/handoff/clock_insertion.txt`` with the insertion delays.
 
 .. list-table::
    :header-rows: 1
@@ -52,42 +53,43 @@ already taken off, are:
      - ``aclk`` to ``clk``, setup and hold (ps)
    * - functional
      - SS
-     - 166.8, 60.5
-     - 180.5, 113.1
+     - 186.3, 49.8
+     - 182.9, 94.4
    * - functional
      - TT
-     - 236.7, 36.5
-     - 384.0, 70.2
+     - 250.0, 30.3
+     - 387.9, 57.6
    * - functional
      - FF
-     - 276.5, 24.2
-     - 500.1, 44.8
+     - 287.1, 21.1
+     - 502.7, 36.3
    * - scan shift
      - SS
-     - 2623.9, 60.5
-     - 2729.2, 43.7
+     - 2610.7, 49.8
+     - 2726.9, 43.2
    * - scan shift
      - TT
-     - 2722.5, 36.5
-     - 2798.3, 24.2
+     - 2709.8, 30.3
+     - 2799.8, 27.0
    * - scan shift
      - FF
-     - 2771.5, 24.2
-     - 2840.6, 9.3
+     - 2761.5, 21.1
+     - 2842.5, 12.2
 
-The edge at ``aclk`` may therefore lag the edge at ``clk`` by at most 24.2 ps,
-and lead it by at most 44.8 ps in functional mode and 9.3 ps in scan shift.
+The edge at ``aclk`` may therefore lag the edge at ``clk`` by at most 21.1 ps,
+and lead it by at most 36.3 ps in functional mode and 12.2 ps in scan shift.
 Hold at FF sets all three bounds.
 
 The insertion delays from the clock ports to the registers below were
-measured on the layout of commit ``b097ce2`` with its extracted wires. The
+measured on the layout of commit ``15b0f5b`` with its extracted wires. The
 delay of a register is the midpoint of the early and the late arrival of the
 rising edge under the 5 % derates, which is how the port budgets count it.
 It counts from the input of the driving cell that the constraints put in
 front of every input port, clocks included (``BUFx2_ASAP7_75t_L``), which adds
-18.9 to 22.8 ps ahead of the pin at SS. SRAMs and clock gates are left out. The registers of a port group are those
-that its ports reach, or are reached from, by a timed path. ``make handoff``
-writes the figures of the current layout to
+12.3 to 15.4 ps ahead of the ``clk`` pin at SS and 7.8 to 9.1 ps ahead of the
+``aclk`` pin. SRAMs and clock gates are left out. The registers of a port
+group are those that its ports reach, or are reached from, by a timed path.
+``make handoff`` writes the figures of the current layout to
 ``build/handoff/clock_insertion.txt``.
 
 .. list-table::
@@ -102,63 +104,63 @@ writes the figures of the current layout to
    * - ``clk``
      - all
      - 6152
-     - 292.3, 298.5, 308.7
-     - 215.4, 220.6, 227.4
-     - 171.7, 176.4, 182.4
+     - 253.9, 270.1, 276.6
+     - 190.1, 200.0, 205.2
+     - 151.6, 160.2, 164.6
    * - ``clk``
      - ``duc_data``, ``duc_valid``
      - 129
-     - 296.2, 302.5, 307.7
-     - 218.0, 223.3, 227.1
-     - 173.4, 177.9, 181.6
+     - 253.9, 259.1, 273.1
+     - 190.4, 192.9, 202.5
+     - 152.0, 155.2, 162.7
    * - ``clk``
      - ``obs_data``, ``obs_valid``, ``mute``
      - 130
-     - 296.7, 298.3, 307.2
-     - 220.1, 221.8, 227.0
-     - 176.6, 178.4, 180.7
+     - 272.1, 273.4, 275.3
+     - 200.9, 202.3, 204.3
+     - 160.1, 161.8, 163.5
    * - ``clk``
      - ``dac_cell``
      - 320
-     - 292.8, 297.3, 300.1
-     - 216.8, 220.2, 221.8
-     - 173.1, 175.9, 178.4
+     - 266.5, 270.3, 275.2
+     - 197.6, 200.5, 203.3
+     - 157.2, 160.6, 164.6
    * - ``clk``
      - ``scan_in``
      - 15
-     - 294.9, 298.7, 307.0
-     - 217.6, 220.9, 227.1
-     - 173.6, 176.6, 181.6
+     - 259.8, 270.0, 275.3
+     - 193.4, 200.1, 202.0
+     - 155.4, 160.5, 162.6
    * - ``clk``
      - ``scan_out`` (scan shift)
      - 15
-     - 294.4, 298.6, 307.9
-     - 217.2, 220.7, 226.7
-     - 173.3, 176.4, 181.3
+     - 259.5, 270.0, 276.0
+     - 193.4, 200.1, 202.7
+     - 155.5, 160.5, 163.2
    * - ``aclk``
      - all
      - 113
-     - 298.4, 299.4, 300.6
-     - 219.6, 220.5, 221.5
-     - 172.9, 173.8, 174.7
+     - 270.8, 272.3, 273.4
+     - 199.4, 200.7, 201.8
+     - 157.1, 158.3, 159.6
    * - ``aclk``
      - AXI4-Lite inputs
      - 54
-     - 298.5, 299.3, 300.6
-     - 219.8, 220.5, 221.5
-     - 173.1, 173.8, 174.7
+     - 271.1, 272.5, 273.4
+     - 199.7, 200.8, 201.8
+     - 157.4, 158.5, 159.6
    * - ``aclk``
      - AXI4-Lite outputs
      - 38
-     - 298.4, 299.6, 300.6
-     - 219.6, 220.6, 221.5
-     - 172.9, 173.8, 174.6
+     - 270.8, 272.1, 273.4
+     - 199.4, 200.5, 201.8
+     - 157.1, 158.1, 159.6
    * - ``aclk``
      - ``scan_in``, ``scan_out`` (scan shift)
      - 1, 1
-     - 298.9, 299.7
-     - 220.3, 220.6
-     - 173.6, 173.7
+     - 272.0, 271.0
+     - 200.4, 199.6
+     - 158.1, 157.3
 
 One of the 16 scan chains runs on ``aclk``. ``scan_out`` is held low in
 functional mode, so its registers count only in scan shift.
@@ -232,23 +234,23 @@ less 25 ps of uncertainty.
    * - ``duc_data``, ``duc_valid``
      - ``clk``
      - 365 in
-     - 424
+     - 423.8
    * - ``obs_data``, ``obs_valid``, ``mute``
      - ``clk``
      - 405 in
-     - 384
+     - 383.8
    * - ``dac_cell``
      - ``clk``
      - 330 out
-     - 459
+     - 458.8
    * - AXI4-Lite
      - ``aclk``
      - 800 in and out
-     - 802
+     - 802.6
    * - ``scan_in``, ``scan_out`` (functional mode)
      - ``clk``
      - 405 in, 330 out
-     - 384, 459
+     - 383.8, 458.8
 
 In shift mode every data port has 2,000 ps outside the block at 200 MHz.
 
@@ -259,7 +261,8 @@ insertion delay of a reference register at an input, and the external delay
 less it at an output. The reference register is the register nearest the
 clock's mean arrival. OpenSTA counts a budget against a reference register
 from its late arrival for a maximum delay and from its early arrival for a
-minimum delay, and the files take the same figures:
+minimum delay, and the files take the same figures. On the layout of commit
+``15b0f5b`` they are:
 
 .. list-table::
    :header-rows: 1
@@ -268,21 +271,21 @@ minimum delay, and the files take the same figures:
      - ``clk``, late and early (ps)
      - ``aclk``, late and early (ps)
    * - SS
-     - 322.6, 274.4
-     - 318.5, 280.3
+     - 293.0, 247.2
+     - 289.9, 254.8
    * - TT
-     - 238.3, 203.0
-     - 234.3, 206.8
+     - 216.3, 183.7
+     - 213.3, 188.0
    * - FF
-     - 189.6, 163.1
-     - 184.4, 163.1
+     - 171.0, 149.4
+     - 168.1, 148.5
 
 Counted from the edge at its clock port, the chip may therefore take the
 external delay plus the late insertion delay to deliver an input (``duc_data``
-at SS: 365 + 322.6 = 687.6 ps), and it must hold the input for at least the
-early insertion delay (274.4 ps). At an output the chip has the external delay
+at SS: 365 + 293.0 = 658.0 ps), and it must hold the input for at least the
+early insertion delay (247.2 ps). At an output the chip has the external delay
 less the late insertion delay before the next edge at the clock port
-(``dac_cell`` at SS: 330 − 322.6 = 7.4 ps), and the output holds for at least
+(``dac_cell`` at SS: 330 − 293.0 = 37.0 ps), and the output holds for at least
 the early insertion delay after an edge.
 
 Power
@@ -293,8 +296,10 @@ The supply pins ``VDD`` and ``VSS`` are the block's top straps. Each net has
 M9, repeated every 21.6 um, all 1.6 um wide. The chip's grid must
 connect to these straps and must not route over the block. The static drop of
 the chip's grid adds to the block's own, so the 3 % limit of each rail is
-shared between them. The block's own drop was 1.22 % (8.5 mV) in the first
-full sign-off run (run record *First routed layout and full sign-off*).
+shared between them. The block's own drop was 1.09 % (7.61 mV) on ``VDD`` and
+1.16 % (8.09 mV) on ``VSS`` in the fourth full sign-off run, on the layout of
+commit ``15b0f5b`` (run record *Fourth full sign-off: clock slew limit, hold
+margin and updated limits*).
 
 Views
 -----
@@ -346,7 +351,7 @@ and on any command that the file defines. It compares the worst setup and hold
 slack of each clock, and the setup and hold slack of every port, with those of
 the source constraints, and fails on a difference over 0.05 ps. The table is
 written to ``build/handoff/sdc_check.txt``. On the layout of commit
-``b097ce2`` all six files agreed with their source within 0.001 ps. The check
+``15b0f5b`` all six files agreed with their source within 0.001 ps. The check
 was seen to fail on a copy of ``func_SS.sdc`` with the maximum delay of
 ``duc_data`` raised by 10 ps (129 ports 10.0 ps apart, while no clock's worst
 slack moved), on one with ``obs_valid`` misspelled (port not found), and on
@@ -356,17 +361,17 @@ The source constraints are timed in OpenROAD, on the same netlist read with
 the LEF views. There the port-budget procedures find the SRAMs and leave them
 out of each clock's mean, as in the layout flow and in sign-off. In OpenSTA
 alone they count the ten SRAM clock pins in and pick another reference
-register on ``clk``, 0.2 ps away at SS. Both sessions read the clock gate
-views without their condition (section Clocks).
+register on ``clk``, whose late and early arrivals are 0.3 ps away at SS. Both
+sessions read the clock gate views without their condition (section Clocks).
 
-The worst slacks differ from those of the last whole sign-off run by up to
-4.5 ps, because sign-off extracts its own parasitics. With that extraction in
-place of the SPEF, ``func_SS.sdc`` gives the sign-off's worst setup and hold
-slack at SS exactly (21.5 and 26.9 ps). ``make handoff`` adds this comparison
-to the table when the report of a whole sign-off run is at
-``build/signoff/peterhead_dpd/report.json``.
+The worst slacks differ from those of the fourth full sign-off run, on the
+same layout, by up to 5.9 ps, because sign-off extracts its own parasitics.
+With that extraction in place of the SPEF, ``func_SS.sdc`` gives the
+sign-off's worst setup and hold slack at SS exactly (20.6 and 22.9 ps).
+``make handoff`` adds this comparison to the table when the report of a whole
+sign-off run is at ``build/signoff/peterhead_dpd/report.json``.
 
-The read-back gave these results on the layout of commit ``3df408f``:
+The read-back gave these results on the layout of commit ``15b0f5b``:
 
 .. list-table::
    :header-rows: 1
@@ -387,42 +392,50 @@ The read-back gave these results on the layout of commit ``3df408f``:
    * - netlist, SPEF and SDC
      - OpenSTA at SS, each mode
      - every driver with a load is annotated, with a worst setup slack of
-       17.1 ps (as in the route stage's report) and hold slack of 27.2 ps in
-       functional mode, and 650.9 ps and 29.7 ps in shift mode
+       15.2 ps and hold slack of 22.9 ps in functional mode, and 543.4 ps
+       and 22.9 ps in shift mode, with the clock gate views of section
+       Clocks so that the registers behind the gates are timed
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` to ``dac_cell`` (ps)
+     - ``clk`` to ``dac_cell``, late (ps)
+     - ``clk`` to ``dac_cell``, early (ps)
      - ``duc_data`` setup (ps)
      - ``duc_data`` hold (ps)
    * - SS
-     - 377.7 to 443.7
-     - −110.0 to −43.9
-     - 130.9 to 189.9
+     - 383.2 to 419.9
+     - 362.5 to 402.6
+     - −105.2 to 0.8
+     - 104.2 to 184.5
    * - TT
-     - 275.2 to 315.8
-     - −94.0 to −51.9
-     - 112.9 to 152.1
+     - 272.9 to 300.2
+     - 260.4 to 288.0
+     - −88.4 to −12.4
+     - 83.4 to 144.2
    * - FF
-     - 215.5 to 241.9
-     - −80.2 to −50.7
-     - 101.4 to 129.8
+     - 210.5 to 231.7
+     - 201.5 to 222.7
+     - −75.0 to −19.5
+     - 73.6 to 121.7
 
 Setup and hold are taken at the ``duc_data`` port against the edge at the
-``clk`` port, so a negative setup lets the data arrive after that edge. The
+``clk`` port, so a negative setup lets the data arrive after that edge. Each
+range runs over the 320 ``dac_cell`` pins or the 128 ``duc_data`` pins. The
 figures are at a clock slew of 0 ps and without load, and the clock to output
-carries no on-chip variation (section Chip-level trial). Each check of the read-back was seen to fail once on a bad copy of
-its view. The abstract check failed on an abstract without ``scan_en`` (port
-has no pin), on one with ``mute`` moved to the east edge, the M3 obstruction
-removed and the M7 obstruction ending 3.54 um short of the east edge (three
-faults), on one with ``dac_cell[5]`` and ``dac_cell[6]`` swapped and
-``duc_valid`` on M8 (two faults), and on one 0.432 um taller than the die (the
-size, every north pin off its edge and every obstruction short of the top).
-The timing view check failed on a Liberty view with its arcs moved to
-``aclk`` (no arc from ``clk`` to ``dac_cell``), and the netlist check on a
-SPEF without one net (a driver with loads and no extracted wire).
+carries no on-chip variation (section Chip-level trial).
+
+Each check of the read-back was seen to fail once on a bad copy of its view.
+The abstract check failed on an abstract without ``scan_en`` (port has no
+pin), on one with ``mute`` moved to the east edge, the M3 obstruction removed
+and the M7 obstruction ending 3.54 um short of the east edge (three faults),
+on one with ``dac_cell[5]`` and ``dac_cell[6]`` swapped and ``duc_valid`` on
+M8 (two faults), and on one 0.432 um taller than the die (the size, every
+north pin off its edge and every obstruction short of the top). The timing
+view check failed on a Liberty view with its arcs moved to ``aclk`` (no arc
+from ``clk`` to ``dac_cell``), and the netlist check on a SPEF without one net
+(a driver with loads and no extracted wire).
 
 The GDS is not read back here, because sign-off reads the same file.
 
@@ -468,34 +481,34 @@ pin is taken off, so the figure counts from the pin.
      - Slew at the pin, early and late (ps)
    * - SS
      - ``clk``
-     - 277.6
-     - 45.0, 48.9
+     - 256.3
+     - 30.7, 34.5
    * - SS
      - ``aclk``
-     - 290.9
+     - 263.9
      - 20.9, 21.7
    * - FF
      - ``clk``
-     - 165.0
-     - 22.8, 24.7
+     - 152.6
+     - 16.2, 17.8
    * - FF
      - ``aclk``
-     - 169.4
+     - 153.9
      - 10.4, 10.8
 
 Two rules for the chip came out of the trial. First, the chip must propagate
 its clocks into the block. With an ideal clock at the block's pin, OpenSTA
 takes the block's registers as ideal too and leaves the insertion delay out of
-every arc, so ``clk`` to ``dac_cell`` read 189 ps at SS instead of 473 ps.
+every arc, so ``clk`` to ``dac_cell`` read 188.0 ps at SS instead of 469.3 ps.
 Second, the 5 % cell delay derate of the chip must reach the block's
 instance. The models' delay arcs (clock to output) are written without
 on-chip variation, while their setup and hold arcs include it. Without the
-derate the latest ``clk`` to ``dac_cell`` arc reads 473 ps at SS and the
-earliest 404 ps, against 494 and 382 ps flat, so hold at the DAC would read
-22 ps too good. A cell delay derate does not apply to timing checks, so the
-setup and hold arcs are not derated twice.
+derate the latest ``clk`` to ``dac_cell`` arc reads 447.0 ps at SS and the
+earliest 386.4 ps, against 468.0 and 366.0 ps flat, so hold at the DAC would
+read 20.3 ps too good. A cell delay derate does not apply to timing checks,
+so the setup and hold arcs are not derated twice.
 
-The worst slack of each port group on the layout of commit ``3df408f`` is
+The worst slack of each port group on the layout of commit ``15b0f5b`` is
 given below in ps. The difference is the harness less the flat run, and the
 residual is what remains of it once the edge offset described below is taken
 off.
@@ -513,100 +526,100 @@ off.
      - Residual, setup and hold
    * - ``duc_data``, ``duc_valid``
      - SS
-     - 185.4
-     - 159.1
-     - 72.6
-     - 47.0
-     - 26.3, 25.5
-     - 2.0, −3.0
+     - 161.19
+     - 135.60
+     - 64.13
+     - 41.77
+     - 25.6, 22.4
+     - 0.7, −1.1
    * - ``duc_data``, ``duc_valid``
      - FF
-     - 310.0
-     - 292.2
-     - 25.0
-     - 14.3
-     - 17.8, 10.7
-     - 2.4, −3.0
+     - 288.03
+     - 272.25
+     - 24.89
+     - 13.87
+     - 15.8, 11.0
+     - 0.9, −1.3
    * - ``obs_data``, ``obs_valid``, ``mute``
      - SS
-     - 141.9
-     - 115.4
-     - 83.7
-     - 58.0
-     - 26.5, 25.7
-     - 2.3, −2.8
+     - 178.64
+     - 153.01
+     - 79.18
+     - 56.77
+     - 25.6, 22.4
+     - 0.8, −1.1
    * - ``obs_data``, ``obs_valid``, ``mute``
      - FF
-     - 270.5
-     - 252.7
-     - 25.4
-     - 14.7
-     - 17.8, 10.7
-     - 2.3, −3.0
+     - 282.66
+     - 266.94
+     - 27.76
+     - 16.72
+     - 15.7, 11.0
+     - 0.9, −1.3
    * - ``dac_cell``
      - SS
-     - 239.3
-     - 263.3
-     - 98.4
-     - 120.6
-     - −24.0, −22.3
-     - −3.6, 2.4
+     - 245.77
+     - 268.89
+     - 102.74
+     - 122.11
+     - −23.1, −19.4
+     - −1.4, 1.0
    * - ``dac_cell``
      - FF
-     - 356.9
-     - 373.4
-     - 43.2
-     - 52.5
-     - −16.6, −9.2
-     - −3.2, 2.4
+     - 355.76
+     - 370.50
+     - 41.69
+     - 51.39
+     - −14.7, −9.7
+     - −1.5, 1.0
    * - AXI4-Lite inputs
      - SS
-     - 558.8
-     - 539.3
-     - 48.9
-     - 29.8
-     - 19.5, 19.1
-     - 0.1, −0.8
+     - 553.08
+     - 534.30
+     - 54.33
+     - 37.04
+     - 18.8, 17.3
+     - 0.2, −0.6
    * - AXI4-Lite inputs
      - FF
-     - 686.7
-     - 675.8
-     - 16.5
-     - 6.0
-     - 10.9, 10.5
-     - 0.2, −0.5
+     - 683.92
+     - 673.36
+     - 18.41
+     - 8.69
+     - 10.6, 9.7
+     - 0.2, −0.2
    * - AXI4-Lite outputs
      - SS
-     - 436.3
-     - 455.3
-     - 104.1
-     - 122.5
-     - −19.0, −18.3
+     - 450.03
+     - 468.16
+     - 106.02
+     - 122.26
+     - −18.1, −16.2
      - −0.9, 0.4
    * - AXI4-Lite outputs
      - FF
-     - 625.3
-     - 636.1
-     - 47.5
-     - 57.5
-     - −10.8, −10.1
-     - −0.8, 0.3
+     - 630.53
+     - 640.88
+     - 48.40
+     - 57.44
+     - −10.4, −9.0
+     - −0.7, 0.2
    * - ``scan_in``
      - SS
-     - 162.1
-     - 135.7
-     - 61.1
-     - 35.2
-     - 26.3, 25.9
-     - 2.1, −2.6
+     - 157.82
+     - 132.15
+     - 59.46
+     - 36.57
+     - 25.7, 22.9
+     - 0.8, −0.6
    * - ``scan_in``
      - FF
-     - 260.6
-     - 243.0
-     - 21.0
-     - 10.0
-     - 17.5, 11.1
-     - 2.1, −2.6
+     - 260.78
+     - 245.16
+     - 23.61
+     - 12.31
+     - 15.6, 11.3
+     - 0.8, −1.1
    * - ``scan_out``
      - SS, FF
      - untimed
@@ -626,30 +639,31 @@ The differences come from where each run puts the chip's clock edge. The flat
 run places a budget at the register that ``at_mean_arrival`` picks, and
 OpenSTA takes that register's late arrival for a maximum delay and its early
 arrival for a minimum delay, under the 5 % derate and behind the driving cell
-of the clock port. At SS these are 320.8 and 271.9 ps on ``clk``, against a
-mean of 298.5 ps. The harness starts every budget at the mean. Inputs
-therefore read 24 ps more setup slack and 29 ps more hold slack in the harness
-at SS, and outputs 20 ps less setup slack and 25 ps less hold slack. The
-offsets are smaller on ``aclk`` and at FF. Taken off, every group agrees
-within 3.6 ps, which is left to the model's slew tables and to the harness
-driving a lumped pin capacitance where the flat run drives the port net. The
-block's own sign-off is thus stricter than the stated budgets on its inputs
-and looser on its outputs by about this offset. A chip that keeps to the
-budgets sees the harness figures.
+of the clock port. At SS these are 293.4 and 248.2 ps on ``clk``, against a
+mean of 270.1 ps. The harness starts every budget at the mean. Inputs
+therefore read 24.9 ps more setup slack and 23.5 ps more hold slack in the
+harness at SS, and outputs 21.8 ps less setup slack and 20.4 ps less hold
+slack. The offsets are smaller on ``aclk`` and at FF. Taken off, every group
+agrees within 1.5 ps, which is left to the model's slew tables and to the
+harness driving a lumped pin capacitance where the flat run drives the port
+net. The block's own sign-off is thus stricter than the stated budgets on its
+inputs and looser on its outputs by about this offset. A chip that keeps to
+the budgets sees the harness figures.
 
-The clock to output of the models agrees with the flat run within 3.6 ps at
-SS and 3.2 ps at FF. At FF the view gives 266.9 ps for the latest ``clk`` to
-``dac_cell`` arc and 216.2 ps for the earliest, against 263.7 and 213.8 ps
+The clock to output of the models agrees with the flat run within 1.4 ps at
+SS and 1.5 ps at FF. At FF the view gives 255.6 ps for the latest ``clk`` to
+``dac_cell`` arc and 202.3 ps for the earliest, against 254.1 and 201.3 ps
 flat, so it holds the fast corner's arcs and not the slow corner's.
 
 ``make chip_harness`` fails when a port group other than ``scan_out`` is
 untimed in the harness, when a group has fewer timed ports there than in the
 flat run, when a slack differs from the flat run by more than 10 ps beyond the
 edge offset, or when a clock to output differs by more than 10 ps. The bound
-is about three times the largest residual seen, and far below the error of a
-wrong view. The check was seen to fail on the SS view read at FF (14 faults,
-such as a ``clk`` to ``dac_cell`` arc of 492.0 ps against 263.7 ps flat) and
-on an SS view without the arcs of ``duc_valid`` (128 of 129 ports timed).
+is well above the largest residual seen (1.5 ps), and far below the error of
+a wrong view. The check was seen to fail on the SS view
+read at FF (15 faults, such as a ``clk`` to ``dac_cell`` arc of 464.9 ps
+against 254.1 ps flat) and on an SS view without the arcs of ``duc_valid``
+(128 of 129 ports timed).
 
 Limits of the models
 ~~~~~~~~~~~~~~~~~~~~
@@ -667,56 +681,79 @@ Limits of the models
   10 % derate enter no arc. They affect only the block's own timing.
 * They hold no noise or signal-integrity data and no power data. Every
   corner's arcs rest on the one extraction of the SPEF.
-* Their area is the area of the cells (13,786 um\ :sup:`2`), not that of the
+* Their area is the area of the cells (13,805 um\ :sup:`2`), not that of the
   outline.
 * The TT view has not been tried in the harness.
 
 Mapper paths
 ------------
 
-``make mapper_report`` times the routed DEF with its SPEF at SS in functional
-mode and writes ``build/handoff/mapper_report.txt``. It takes the worst path
-into every end of each group and the routed length of every net on those
-paths, from the detailed routes. The path wire adds up the nets of one path,
-each in full with its branches to other loads. The figures below are from the
-layout of commit ``3df408f``.
+``make mapper_report`` times the routed DEF with its SPEF in functional mode,
+at SS and at FF in one session each, and writes
+``build/handoff/mapper_report_SS.txt`` and ``mapper_report_FF.txt``, which
+``mapper_report.txt`` joins. It takes the worst setup path into every end of
+each group and the routed length of every net on those paths, from the
+detailed routes. The hold slack is the worst of the hold paths into the same
+ends. The path wire adds up the nets of one path, each in full with its
+branches to other loads, and the median is taken over the 320 paths of a
+group. The figures below are from the layout of commit ``15b0f5b``.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - Ends
-     - Worst slack (ps)
-     - Nets
+     - Corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
      - Longest net (um)
-     - Median net (um)
-     - Total wire (um)
      - Most wire on one path (um)
+     - Median wire of a path (um)
    * - ``s5_code`` to ``position_bits``
-     - 320
-     - 184.7
-     - 571
-     - 97.0
-     - 7.7
-     - 7,927.2
-     - 167.9
+     - SS
+     - 194.7
+     - 66.1
+     - 104.7
+     - 197.6
+     - 116.8
+   * - ``s5_code`` to ``position_bits``
+     - FF
+     - 503.0
+     - 26.2
+     - 104.7
+     - 197.6
+     - 117.4
    * - ``position_bits`` to ``output_bits``
-     - 320
-     - 318.6
-     - 760
-     - 121.7
-     - 16.6
-     - 22,344.3
-     - 153.0
+     - SS
+     - 457.9
+     - 72.5
+     - 135.2
+     - 153.3
+     - 68.7
+   * - ``position_bits`` to ``output_bits``
+     - FF
+     - 623.8
+     - 25.9
+     - 135.2
+     - 153.3
+     - 68.7
    * - ``output_bits`` to ``dac_cell``
-     - 320
-     - 263.3
-     - 960
-     - 30.4
-     - 2.6
-     - 2,987.9
-     - 41.4
+     - SS
+     - 268.9
+     - 122.1
+     - 34.0
+     - 40.5
+     - 9.3
+   * - ``output_bits`` to ``dac_cell``
+     - FF
+     - 370.5
+     - 51.4
+     - 34.0
+     - 40.5
+     - 9.3
 
-The ``s5_code`` group starts at the 112 code registers of the eight lanes.
-The worst slack of the whole block at SS in the route stage's report is 17.1 ps, in the correlators, so
-the mapper's paths are not the limit.
+The ``s5_code`` group starts at the 112 code registers of the eight lanes, and
+every group ends at 320 pins. The wire figures differ between the corners only
+where another path into an end is the worst one. In the route stage's report
+the worst setup slack of the whole block at SS is 14.6 ps, in the correlators,
+and the worst hold slack at FF is 8.5 ps, at the AXI4-Lite write data inputs,
+so the mapper's paths are not the limit.

@@ -182,8 +182,10 @@ $(CHIP_HARNESS_DIR)/check.txt: $(foreach corner,$(CHIP_HARNESS_CORNERS),$(CHIP_H
 READ_BACK_DIR := $(HANDOFF_DIR)/read_back
 RTL_CELL_LIBS := $(filter %_SEQ_LVT_SS_nldm_220123.lib %/fakeram_256x64.lib %/fakeram_256x128.lib,$(LIB_FILES))
 
+# The netlist view is timed with the clock gate views of the SDC check, so that scan shift times
+# the registers behind the gates too.
 $(HANDOFF_DIR)/read_back.txt: $(HANDOFF_VIEWS) $(RTL_FILES) scripts/check_abstract.tcl scripts/check_timing_view.tcl \
-  scripts/check_netlist_view.tcl $(CHIP_HARNESS_DIR)/check.txt
+  scripts/check_netlist_view.tcl $(CHIP_HARNESS_DIR)/check.txt $(filter $(HANDOFF_LIB_DIR)/%,$(HANDOFF_SDC_LIBS_SS))
 	@rm -f $@
 	@mkdir -p $(READ_BACK_DIR)
 	yosys -q -p "read_liberty -lib $(RTL_CELL_LIBS); read_slang --top $(TOP) $(RTL_FILES); \
@@ -198,7 +200,7 @@ $(HANDOFF_DIR)/read_back.txt: $(HANDOFF_VIEWS) $(RTL_FILES) scripts/check_abstra
 	done
 	@for mode in func shift; do \
 	  NETLIST_VIEW=$(HANDOFF_DIR)/$(TOP).v SPEF_VIEW=$(HANDOFF_DIR)/$(TOP).spef SDC_VIEW=$(HANDOFF_DIR)/$${mode}_SS.sdc \
-	    NETLIST_REPORT=$(READ_BACK_DIR)/netlist_$$mode.txt \
+	    NETLIST_REPORT=$(READ_BACK_DIR)/netlist_$$mode.txt LIB_FILES="$(HANDOFF_SDC_LIBS_SS)" \
 	    sta -no_splash -exit -threads $(PNR_THREADS) scripts/check_netlist_view.tcl > $(READ_BACK_DIR)/netlist_$$mode.log 2>&1 \
 	    || { tail -n 20 $(READ_BACK_DIR)/netlist_$$mode.log; exit 1; }; \
 	done
