@@ -65,5 +65,8 @@ for info in list(layout.layer_infos()):
         top.shapes(drawn).insert(top.shapes(source_layer))
         pins += top.shapes(source_layer).size()
 
-layout.write(target)
+# no time stamps in the file, so that the same layout always gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"gds: {target}, {len(used)} cell types under {design_name}, {pins} port pin shapes also drawn")
