@@ -112,3 +112,13 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,549.8
      - ``fourth_full_pass.rst``
+   * - release run from a clean checkout, ``--release``
+     - ``cf3536c``
+     - GDS, SIGNOFF PASS, views
+     - +20.6 (sign-off)
+     - 0
+     - +7.85 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,549.8
+     - ``release_1_0.rst``

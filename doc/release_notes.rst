@@ -1,0 +1,186 @@
+Peterhead-DPD release 1.0
+=========================
+
+Release 1.0 of Peterhead-DPD is the hard block of commit ``cf3536c``,
+a dynamic-error predistorter for one transmit channel of an RF-sampling DAC,
+243.54 x 121.77 um on ASAP7, closed at 1.2288 GHz at SS. The RTL is frozen at
+commit ``3df408f``, and the layout is built from the RTL by ``make signoff``.
+
+What is signed off
+------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``cf3536c`` rebuilt the block from the RTL and ran
+``signoff run signoff/peterhead_dpd.toml --release``, which ended in
+**SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and
+faults not applicable), nothing pending and the recorded figures matched
+(run record *Release 1.0: hand-off views and the release run*).
+
+The project's own checks passed on the same layout: scan shift through all 16
+chains of the routed netlist, the four-state reset run of the RTL and the
+routed netlist, the SRAM enable check of the RTL and the routed netlist, the
+floorplan, pin order, scan and Vt rules, the clock skew and slew report at
+SS, TT and FF in both modes, the hold path report with the SRAM margins, and
+the hand-off views with their read-back, the SDC check and the chip-level
+trial.
+
+Views
+-----
+
+The views are built by ``make signoff`` (its last step, ``make handoff``)
+into ``build/handoff/`` and are not committed. Their sizes and SHA-256 sums
+from the release run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Bytes
+     - SHA-256
+   * - ``peterhead_dpd.gds``
+     - layout, kit cells merged, SRAMs as empty cells
+     - 56,094,628
+     - ``58bc220881749190a87478fa114f9e80c6997c68e50a8594b60c8544accf7e87``
+   * - ``peterhead_dpd.lef``
+     - abstract
+     - 114,028
+     - ``a032f0b548cfcb9b503745eee9b2751c4c675c32f3f2603075c1d05343b3e254``
+   * - ``peterhead_dpd.v``
+     - routed netlist without tap, decap and filler cells
+     - 7,782,466
+     - ``78cd2067b50ad907f8be5f1e636a1a5c8d18f0c7aa73f1bde81f3d06a3140958``
+   * - ``peterhead_dpd.spef``
+     - extracted parasitics
+     - 49,169,256
+     - ``f69f9f39acbdad757960eb8f62ca6b3a8fa9453d6cbb812b0a425b7cf4d5f888``
+   * - ``func_SS.sdc``
+     - functional constraints, SS
+     - 3,873
+     - ``9196b0f0848fde940d477cf45ca148096d2eb2050b9047054725889809749fdb``
+   * - ``func_TT.sdc``
+     - functional constraints, TT
+     - 3,874
+     - ``84e40ca7c47f42a7a2e03ea59b669051abc2ebc0e5ddfe31433148d3e023f2de``
+   * - ``func_FF.sdc``
+     - functional constraints, FF
+     - 3,874
+     - ``08c1ed5b5fca92762146c1b0a0103b3a35c78212c1b6271faad0f9b4431b47e2``
+   * - ``shift_SS.sdc``
+     - scan shift constraints, SS
+     - 4,083
+     - ``0fda978c71d36a1352825637f2c602344e68d0bf485d2aca0c3544f2f1d1dcfa``
+   * - ``shift_TT.sdc``
+     - scan shift constraints, TT
+     - 4,082
+     - ``1c92b19f753b1f153877b4aeb0dec3a3ce0c20e3f213095217be0da52a98da30``
+   * - ``shift_FF.sdc``
+     - scan shift constraints, FF
+     - 4,083
+     - ``3ba09345e4942352ac2f4792f07e1cc6aaa1e23b83da23d9d0387410105a7399``
+   * - ``peterhead_dpd_SS.lib``
+     - timing model, SS
+     - 2,021,700
+     - ``78c25a509a4dce7f46c17df43202d9470e24df62309a581a09b634444385dd10``
+   * - ``peterhead_dpd_TT.lib``
+     - timing model, TT
+     - 1,968,184
+     - ``c3d52a420afde0ea2fa5434523cc774f32530a0f70ae513155d85f438270759f``
+   * - ``peterhead_dpd_FF.lib``
+     - timing model, FF
+     - 2,013,760
+     - ``b9987957fffb848d2f6b6f45e8840492cd16729b2dbaf5189186cdd8304a8bc7``
+
+The SPEF holds one extraction for every corner, since the kit has one set of
+extraction rules. Each SDC gives its port delays as numbers against the
+block's clock ports for one mode and one corner. The use of each view, the
+clocks, port budgets, pins, power and the limits of the models are given in
+the integration notes (*Peterhead-DPD integration notes*).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release
+   * - samples per cycle, sustained workload
+     - at least 8
+     - 8, busy from 3,559.2 to 7,678.9 ns of the workload run
+   * - latency, input to DAC
+     - at most 10 cycles, constant
+     - 7 cycles
+   * - setup slack, functional mode at SS
+     - at least 0
+     - +20.6 ps
+   * - hold slack at FF
+     - at least 0
+     - +7.85 ps
+   * - scan shift setup slack at SS
+     - at least 0
+     - +549.3 ps
+   * - port-register skew
+     - at most 40.7 ps
+     - 15.6 ps
+   * - clock slew
+     - 60 ps
+     - 29.5 ps at the registers at TT, 45.9 ps on the tree at SS
+   * - static drop (estimate)
+     - at most 3 % per rail
+     - 1.16 % (8.1 mV)
+   * - power at TT over the workload (estimate)
+     - none set
+     - 71.3 mW, 62.7 mW of it in the SRAMs
+   * - cells
+     - planned 31,000, ceiling 62,000
+     - 31,007 synthesized, 35,773 placed
+   * - die
+     - 2:1, 29,600 to 29,700 um2
+     - 243.54 x 121.77 um, 29,656 um2
+   * - mapper, worst setup at SS and hold at FF
+     - reported
+     - +194.7 ps and +25.9 ps
+   * - mapper, longest and median path wire
+     - reported
+     - 197.6 um longest; medians 116.8 um (lane code to mapper register), 68.7 um (mapper to output register) and 9.3 um (output register to pin)
+   * - coverage
+     - 90 % of lines and branches
+     - 100 % of lines, 98.6 % of branches
+   * - mutants
+     - 85 % of all, 70 % of control
+     - 30 of 30, 18 of 20
+
+The workload, coverage and mutant figures are from the release run's
+testbench on the RTL, the timing, power and size figures from its sign-off of
+the routed layout, and the mapper figures from its ``make mapper_report``.
+Per-corner figures are given in the integration notes and in
+``runs/release_1_0.rst``.
+
+Estimates
+---------
+
+The SRAMs have a typical view only, read at every corner and derated by 10 %
+either way. Every slack through an SRAM, the SRAMs' share of the power and the
+static drop at their pins are therefore estimates. The specification derives
+the hold margins that the view's error calls for (section SRAM views and
+hold), and the release layout meets them by 72.8 ps into the SRAM inputs at SS
+and by 147.9 ps from their outputs at FF. The SRAMs are empty cells in the
+GDS, checked by their LEF pins. The timing models carry no on-chip variation
+on their delay arcs, no noise data and no scan shift mode.
+
+What was not run
+----------------
+
+* The DRC deck ran on 65 of the die's 325 windows, as the sign-off command
+  chooses them.
+* Two control mutants survive the sign-off command's mutant check, since its
+  testbench may not look inside the design and neither mutant changes a port.
+  The own SRAM enable check catches both.
+* The testbench's capture run fails under the simulator's event-driven mode
+  and passes in the verilated build that sign-off uses; the cause has not been
+  found.
+* The block has not been placed in a chip. The chip-level trial times it from
+  its abstract and timing models under a harness top, at SS and FF in
+  functional mode only.

@@ -19,13 +19,25 @@ The placed design is in `doc/layout.png`.
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/peterhead_dpd.toml` ended
-in SIGNOFF PASS on the layout of commit `15b0f5b` (28 checks passed; frozen,
-antenna, rebuilt, levels, faults and record not applicable), with its figures
-recorded in `runs/signoff.csv`, and the project's own checks of `make signoff`
-passed on the same layout (`runs/fourth_full_pass.rst`). The RTL is frozen at
-commit `3df408f`, unchanged since `a8e534a`. `signoff/pending` is empty and
-therefore absent.
+**Release 1.0 is at commit `cf3536c`.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit rebuilt the block from the RTL, and
+`signoff run signoff/peterhead_dpd.toml --release` ended in SIGNOFF PASS (29
+checks passed, the lock and record checks among them; frozen, antenna,
+rebuilt, levels and faults not applicable), with nothing pending. Every own
+check of `make signoff` passed on the same layout, and the hand-off views are
+listed with their sizes and SHA-256 in the release notes
+(`doc/release_notes.rst`, run record `runs/release_1_0.rst`).
+
+The layout is the one signed off and recorded at commit `15b0f5b`
+(`runs/fourth_full_pass.rst`, figures in `runs/signoff.csv`); the release run
+rebuilt the same routed DEF. The RTL is frozen at commit `3df408f`, unchanged
+since `a8e534a`. `signoff/pending` is empty and therefore absent.
+
+Closed in this release: the clock slew limit on every tree pin at every
+corner, the SRAM enables checked at the macro pins, the hold margins of the
+SRAM views, the updated locked limits with the frozen outline, plain hand-off
+SDC checked against the source constraints, and the abstract and timing models
+tried under a chip-level harness.
 
 Open points, none of them a failing check:
 
@@ -48,7 +60,8 @@ Open points, none of them a failing check:
 ## Targets and results
 
 All figures are from the sign-off run of commit `15b0f5b` unless the source
-column says otherwise. Figures marked (estimate) rest on the SRAMs'
+column says otherwise; the release run of commit `cf3536c` gave the same
+figures on the same layout. Figures marked (estimate) rest on the SRAMs'
 typical-only view.
 
 | Target | Specification | Measured | Source |
