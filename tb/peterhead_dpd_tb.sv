@@ -1487,12 +1487,12 @@ module peterhead_dpd_tb;
       gen_obs_valid_pct = 100;
       idle_cycles(8);
       arm_capture(delays[d]);
+      // start the burst on a rising edge, because arm_capture returns at a falling edge where the stream driver
+      // also runs, and a change to gen_mute there can land in either cycle
       begin_cycle = cycle + 4;
+      at_cycle(begin_cycle);
       // observation stream valid only from word q, a duc_valid gap after the index window, neither an error
-      if (q > 0) begin
-        at_cycle(begin_cycle);
-        gen_obs_valid_pct = 0;
-      end
+      if (q > 0) gen_obs_valid_pct = 0;
       start_burst(begin_cycle, 0);
       fork
         begin
@@ -1857,6 +1857,8 @@ module peterhead_dpd_tb;
     int begin_cycle;
     logic [31:0] status;
     int hit;
+    // on a rising edge, away from the stream driver at the falling edge
+    @(posedge clk);
     gen_pattern = PAT_FULL;
     gen_valid_pct = 100;
     arm_capture($urandom_range(0, 63));
