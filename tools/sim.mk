@@ -48,7 +48,7 @@ xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	  $(CELL_MODELS) $(MACRO_MODELS) rtl/dpd_dac_order_pkg.sv $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS)))
 
 # sram enables under the sign-off bench's stimulus, checked at the macro pins of the rtl and of the routed netlist
-# The bench's capture run passes only in the simulator's verilated build, so this check is built with verilate.
+# The check is built with verilate, as sign-off builds the same testbench.
 ENABLES_DIR := $(CHECKS_DIR)/enables
 ENABLES_RTL := $(RTL_FILES)
 ENABLES_NETLIST := $(FLOW_DIR)/route/$(TOP).v
