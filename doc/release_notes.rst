@@ -1,7 +1,7 @@
 Peterhead-DPD release 1.0
 =========================
 
-Release 1.0 of Peterhead-DPD is the hard block of commit ``cf3536c``,
+Release 1.0 of Peterhead-DPD is the hard block of commit ``9d523b6``,
 a dynamic-error predistorter for one transmit channel of an RF-sampling DAC,
 243.54 x 121.77 um on ASAP7, closed at 1.2288 GHz at SS. The RTL is frozen at
 commit ``3df408f``, and the layout is built from the RTL by ``make signoff``.
@@ -10,7 +10,7 @@ What is signed off
 ------------------
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-``cf3536c`` rebuilt the block from the RTL and ran
+``9d523b6`` rebuilt the block from the RTL and ran
 ``signoff run signoff/peterhead_dpd.toml --release``, which ended in
 **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and
 faults not applicable), nothing pending and the recorded figures matched
@@ -178,9 +178,6 @@ What was not run
 * Two control mutants survive the sign-off command's mutant check, since its
   testbench may not look inside the design and neither mutant changes a port.
   The own SRAM enable check catches both.
-* The testbench's capture run fails under the simulator's event-driven mode
-  and passes in the verilated build that sign-off uses; the cause has not been
-  found.
 * The block has not been placed in a chip. The chip-level trial times it from
   its abstract and timing models under a harness top, at SS and FF in
   functional mode only.

@@ -196,6 +196,8 @@ What was not run or stays open
   The own enable check catches both, outside that check.
 * The testbench's capture run fails under the simulator's event-driven mode
   (255 unmuted words counted where 256 are expected) and passes in the
-  verilated build that sign-off uses. The cause has not been found.
+  verilated build that sign-off uses. The cause has not been found. (It was
+  later found to be an order dependence in the testbench and fixed at commit
+  ``58151be``; see the run record of release 1.0.)
 * The DRC deck ran on 65 of the die's 325 windows, as the sign-off command
   chooses them.

@@ -69,7 +69,7 @@ and the generator's check failed on a copy of the pin order file with
 Release run
 -----------
 
-The release run was made from a clean checkout of commit ``cf3536c``, with
+The release run was made from a clean checkout of commit ``9d523b6``, with
 the sign-off command held to its release bars::
 
    git clone <repository> && cd <checkout>
@@ -84,13 +84,24 @@ the fourth full pass. The sign-off command ran as
 with the lock and record checks passing (20 of 20 figures within 2 % of
 ``runs/signoff.csv``), nothing pending and nothing left unrun. The summary
 lines are in ``runs/release_1_0_signoff.txt``. Every own step of ``make
-signoff`` passed (9 passed, 0 failed, 35 minutes in all): the GDS, the
+signoff`` passed (9 passed, 0 failed, 39 minutes in all): the GDS, the
 sign-off run, scan shift through all 16 chains, the reset run and the SRAM
 enable check of the RTL and the routed netlist, the floorplan, pin order, scan
 and Vt rules, the clock report, the hold path report, and the hand-off views
 with their read-back, SDC check, chip-level trial and mapper report. All
 hand-off views, the GDS included, had the same SHA-256 as those built in the
 working checkout from the same layout.
+
+A first release run from a clean checkout of commit ``cf3536c`` had passed in
+the same way. The testbench was then found to depend on the simulator's order
+of events: ``arm_capture`` returns at a falling edge, where the stream driver
+also runs, so a change of the stream settings there took effect in that cycle
+or the next. Under the event-driven simulator two capture runs started their
+burst a cycle late, took 255 unmuted words and failed; the verilated build
+that sign-off uses passed. Commit ``58151be`` starts those bursts and the
+snapshot reset test on a rising edge, after which every run passes in both
+builds, with bench, coverage, gate-level runs and mutants as before. The
+release was run again on the commit above.
 
 A ``make signoff`` from a clean checkout of the earlier commit ``ff3e302``
 (before the GDS time stamps were dropped) had also passed, with 28 checks

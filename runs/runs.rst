@@ -113,7 +113,7 @@ file named in the last column.
      - 5,549.8
      - ``fourth_full_pass.rst``
    * - release run from a clean checkout, ``--release``
-     - ``cf3536c``
+     - ``9d523b6``
      - GDS, SIGNOFF PASS, views
      - +20.6 (sign-off)
      - 0

@@ -19,7 +19,7 @@ The placed design is in `doc/layout.png`.
 
 ## Status
 
-**Release 1.0 is at commit `cf3536c`.** `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.0 is at commit `9d523b6`.** `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of that commit rebuilt the block from the RTL, and
 `signoff run signoff/peterhead_dpd.toml --release` ended in SIGNOFF PASS (29
 checks passed, the lock and record checks among them; frozen, antenna,
@@ -36,8 +36,9 @@ since `a8e534a`. `signoff/pending` is empty and therefore absent.
 Closed in this release: the clock slew limit on every tree pin at every
 corner, the SRAM enables checked at the macro pins, the hold margins of the
 SRAM views, the updated locked limits with the frozen outline, plain hand-off
-SDC checked against the source constraints, and the abstract and timing models
-tried under a chip-level harness.
+SDC checked against the source constraints, the abstract and timing models
+tried under a chip-level harness, and an order dependence in the testbench that
+failed two capture runs under the event-driven simulator.
 
 Open points, none of them a failing check:
 
@@ -49,9 +50,6 @@ Open points, none of them a failing check:
 - Two control mutants survive the sign-off command's mutant check (an SRAM
   chip enable stuck at 1). Its testbench may not look inside the design, and
   neither mutant changes a port. The own check `make enables` catches both.
-- The testbench's capture run fails under the simulator's event-driven mode
-  and passes in the verilated build that sign-off uses; the cause has not been
-  found (`tools/README.rst`).
 - The planned size is 31,000 cells, the trial synthesis at `CORR_WIDTH` 8,
   the largest width allowed. The first estimate was 50,000 cells; the
   correlator banks, datapath and control came out smaller than estimated, and
@@ -60,7 +58,7 @@ Open points, none of them a failing check:
 ## Targets and results
 
 All figures are from the sign-off run of commit `15b0f5b` unless the source
-column says otherwise; the release run of commit `cf3536c` gave the same
+column says otherwise; the release run of commit `9d523b6` gave the same
 figures on the same layout. Figures marked (estimate) rest on the SRAMs'
 typical-only view.
 
