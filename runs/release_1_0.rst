@@ -101,7 +101,11 @@ burst a cycle late, took 255 unmuted words and failed; the verilated build
 that sign-off uses passed. Commit ``58151be`` starts those bursts and the
 snapshot reset test on a rising edge, after which every run passes in both
 builds, with bench, coverage, gate-level runs and mutants as before. The
-release was run again on the commit above.
+release was run again on the commit above. One difference between the two
+builds remains: the testbench's closing count of datapath words checked is one
+higher under the event-driven simulator, most likely because the closing
+summary runs at the same falling edge as the model's step. It changes only
+that count, and it was not looked into further.
 
 A ``make signoff`` from a clean checkout of the earlier commit ``ff3e302``
 (before the GDS time stamps were dropped) had also passed, with 28 checks
