@@ -51,7 +51,7 @@ xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 # The check is built with verilate, as sign-off builds the same testbench.
 ENABLES_DIR := $(CHECKS_DIR)/enables
 ENABLES_RTL := $(RTL_FILES)
-ENABLES_NETLIST := $(FLOW_DIR)/route/$(TOP).v
+ENABLES_NETLIST := $(ROUTED_DIR)/$(TOP).v
 ENABLES_SOURCES := tb/peterhead_dpd_tb_pkg.sv tb/peterhead_dpd_tb.sv tests/enables/enable_check_pkg.sv tests/enables/sram_enable_check.sv
 ENABLES_RUNS := workload lookup_edges tables capture.3 capture.2054 capture_errors collisions
 ENABLES_LEVELS := rtl $(if $(ENABLES_NETLIST),netlist)
