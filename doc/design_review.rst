@@ -126,3 +126,60 @@ testbench) or the flow step that covers each case.
        mid-scale, and every stage's mute flag to 1.
      - ``reset_core``: ``dac_cell`` checked during and after the reset, and
        the first index after it
+
+Release 1.1
+-----------
+
+The plan for the saturation flags of release 1.1, made as an ECO on the routed
+release 1.0 database, was read the same way, against the requirements, the
+plan and the released design. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Fill and decap cells taken out for a new cell's site were to be listed
+       as exceptions of the frozen placement. The placement keep passes by
+       cells without signal pins, so those names match no change, and an
+       exception that matches nothing fails the check.
+     - medium
+     - No exception names fill or decaps. The ECO stage puts back every fill
+       or decap cell that no new cell overlaps, under its old name.
+     - the frozen check of the ECO's sign-off configuration, with no
+       ``except`` entry
+   * - E2
+     - A word taken at an ``aclk`` edge loads its flag at the fourth core
+       edge, also an ``aclk`` edge, which still samples the old value, so the
+       flag shows 6 cycles later. The next word's flag shows 5 cycles later. A
+       testbench that checks one figure fails for half the words.
+     - medium
+     - The specification gives 5 or 6 core cycles by the phase of ``aclk``,
+       and the interface document gives the edge of each.
+     - ``saturation_timing``: a saturating word at both phases of ``aclk`` in
+       every lane, read at the first edge allowed and one ``aclk`` cycle
+       earlier
+   * - E3
+     - The worst hold at FF (+7.85 ps) is an untouched ``aclk`` input path in
+       the west. The router can move untouched nets and clock trunks by
+       several picoseconds, so a repair of new or touched nets alone can leave
+       it failing.
+     - medium
+     - Every endpoint is timed at SS and FF in both modes after the ECO route,
+       and any that fails is repaired. The bound on nets routed again comes
+       from a trial run.
+     - the slack check of the ECO's sign-off, and the ECO run record's table
+       of slack before and after
+   * - E4
+     - Lane 7's flag drives about 180 um (about 30 fF) to the read terms by
+       the register block. An ``SDFHx1`` output at SS then slews about 350 ps
+       against Liberty's 320 ps, and the plan repaired only hold.
+     - medium
+     - Slew and capacitance of the new nets are repaired before setup and
+       hold, and the repeaters count in the bound on added cells.
+     - the electrical check of the ECO's sign-off

@@ -149,7 +149,10 @@ Address map
    * - 0x000C
      - ``STATUS``
      - read only
-   * - 0x0010 to 0x00FF
+   * - 0x0010
+     - ``SATURATION`` (from release 1.1)
+     - read; writing 1 clears a bit
+   * - 0x0014 to 0x00FF
      - reserved, reads as zero
      -
    * - 0x0100 to 0x0217
@@ -186,8 +189,9 @@ Registers
    * - ``ID``
      - 31:0
      - ``ID``
-     - 0x50440100
-     - block identification
+     - 0x50440110
+     - block identification, 0x5044 and the release (0x0110 for release
+       1.1, 0x0100 for release 1.0)
    * - ``CONTROL``
      - 0
      - ``ARM``
@@ -228,13 +232,58 @@ Registers
      - ``DONE``
      - 0
      - the last snapshot was correlated; cleared by the next arm
+   * - ``SATURATION``
+     - 7:0
+     - ``SAT``
+     - 0
+     - bit *p* is set when a word saturates the code of phase *p*; writing 1
+       clears it
 
 Reserved bits read as zero. ``CONTROL`` with both bits set arms and clears in
 one write. A ``CONTROL`` write is carried out in the core before its response
 is given, so a ``STATUS`` read after an OKAY response to ``ARM`` shows
 ``ARMED``, or ``CAPTURING`` or a later state if a window has already
-started. The ``STATUS`` reset values apply to a core reset; ``aresetn``
-alone leaves them as they are. ``DELAY`` is reset by ``aresetn``.
+started. The ``STATUS`` and ``SATURATION`` reset values apply to a core
+reset; ``aresetn`` alone leaves them as they are. ``DELAY`` is reset by
+``aresetn``.
+
+A read of ``ID``, ``DELAY``, ``STATUS``, ``SATURATION`` or a reserved word is
+answered by the slave alone. Its ``s_axi_rvalid`` rises at the ``aclk`` edge
+after the address handshake, and the data is the register's value just
+before that edge. Every other access waits for the core.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+``SATURATION`` was added in release 1.1. Bit *p* is set when lane *p*'s
+rounded sum *u* lies outside the 14-bit range −8,192 to 8,191, so that its
+code is clamped to 0 or 16,383 (see *Correction lookup* in the
+specification), in a word that is not muted. A word taken with ``duc_valid``
+low has eight zero samples and sets a flag when its correction alone
+saturates. A muted word never sets a flag. A set bit stays set until firmware
+clears it or the core is reset.
+
+The word that the input register takes at ``clk`` edge *n* sets its flag at
+edge *n* + 4, together with its stage 5 code. A read returns the flag when
+its ``s_axi_rvalid`` rises at edge *n* + 5 or later. Since ``s_axi_rvalid``
+rises only at ``aclk`` edges, the first read that can return the flag has
+``s_axi_rvalid`` rising 5 core cycles after the word is taken if edge *n* + 5
+is an ``aclk`` edge, and 6 cycles after it if edge *n* is an ``aclk`` edge. A
+read whose ``s_axi_rvalid`` rises at edge *n* + 4 returns the old value.
+
+A write with ``s_axi_wstrb[0]`` high clears every bit *p* for which
+``s_axi_wdata[p]`` is 1 and leaves the others. A write with
+``s_axi_wstrb[0]`` low changes nothing. Bits 31 to 8 are ignored. The write
+is carried out in the core like a ``CONTROL`` write. With the core out of
+reset, the clear takes effect at the third ``clk`` edge after the ``aclk``
+edge of the write handshake (``s_axi_awvalid`` and ``s_axi_awready`` high),
+and ``s_axi_bvalid`` rises at the next ``aclk`` edge, one core cycle later.
+The response is OKAY. A saturation that sets a bit at the edge at which the
+clear of that bit takes effect wins, and the bit stays set.
+
+``rst_n`` clears all eight bits from the first ``clk`` edge at which the core
+reset is active. No bit is set during the core reset or before the first word
+taken after it reaches stage 5. ``aresetn`` alone leaves every bit as it is.
 
 Correlator results
 ~~~~~~~~~~~~~~~~~~
@@ -310,13 +359,29 @@ Outcomes of concurrent requests
    * - ``CLEAR`` during correlation
      - the results are cleared and the rest of the snapshot accumulates from
        zero
+   * - a ``SATURATION`` clear and a saturation of the same lane at the same
+       ``clk`` edge
+     - the bit stays set
+   * - a ``SATURATION`` clear of one lane and a saturation of another lane at
+       the same ``clk`` edge
+     - the cleared bit is 0 and the other bit is set
+   * - a ``SATURATION`` read whose ``s_axi_rvalid`` rises at the edge that
+       sets a flag
+     - the old value; the next read returns the flag
+   * - ``rst_n`` alone while a ``SATURATION`` write waits for the core
+     - SLVERR, and the reset clears every bit
+   * - ``aresetn`` alone during a ``SATURATION`` write
+     - no response; the clear is either done in full or not at all, and
+       saturating words go on setting flags
    * - ``DELAY`` written while a capture runs
      - the running capture keeps the delay copied at arming
    * - ``rst_n`` alone while a transfer waits for the core
      - SLVERR; a table write is either done in full or not at all
    * - ``rst_n`` alone while no transfer waits for the core
-     - transfers to ``ID``, ``DELAY`` and reserved words in progress complete
-       normally; no new transfer is accepted until the core is out of reset
+     - transfers to ``ID``, ``DELAY``, ``STATUS``, ``SATURATION`` and reserved
+       words in progress complete normally, a read returning the register's
+       value just before the edge at which ``s_axi_rvalid`` rises; no new
+       transfer is accepted until the core is out of reset
    * - ``aresetn`` alone during any transfer
      - the slave is cleared and gives no response; a table write that has
        reached the core is either done in full or not at all

@@ -102,6 +102,9 @@ What a reset does
    * - Correlator results
      - cleared to zero
      - unchanged
+   * - Saturation flags (release 1.1)
+     - cleared
+     - unchanged
    * - Table and capture SRAM contents
      - unchanged (no reset)
      - unchanged
@@ -208,6 +211,32 @@ correction:
 
 This rounds half up. Examples: *s* = *c* = 0x7FFF gives 16,383, and
 *s* = *c* = 0x8000 (−32,768) gives 0.
+
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+Release 1.1 adds one sticky flag per phase, read in ``SATURATION``. The flag
+of lane *p* is set when *u* lies outside −8,192 to 8,191 in step 3 above, in a
+word that is not muted. A word with ``duc_valid`` low counts like any other,
+so its correction alone can set the flag (*c* of 32,766 or more). The flag sits
+in the lane beside stage 5 and loads with the stage 5 code, at the fourth
+``clk`` edge after the input register takes the word.
+
+A read samples the flags in the ``aclk`` domain, at the ``aclk`` edge at which
+``s_axi_rvalid`` rises. That edge falls on every other ``clk`` edge, so a flag
+is first returned by a read 5 or 6 core cycles after its word was taken, by
+the phase of ``aclk``: 5 when the fifth edge after the word is an ``aclk``
+edge, 6 when the word was taken at an ``aclk`` edge, since the fourth edge is
+then an ``aclk`` edge too and still samples the old value. The path from the
+flags to the read data is a single-cycle path between the clocks.
+
+Firmware clears a flag by writing 1 to its bit. The write is a core request
+like a ``CONTROL`` write, so the flags clear at the ``clk`` edge at which the
+core takes the request, one core cycle before the response. A word that
+saturates its lane at that edge sets the flag again, so no saturation is lost.
+A core reset clears every flag. ``aresetn`` alone leaves them. The register's
+bits and the cycle counts as seen at the ports are given in the interface
+document.
 
 Mute
 ~~~~
