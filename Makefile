@@ -10,8 +10,15 @@ EQUIV_DIR := build/flow/equiv
 LAYOUT_NETLIST ?= build/flow/detail_place/$(TOP).v
 LAYOUT_EQUIV_DIR := build/flow/equiv_layout
 
+# the routed layout that the sign-off steps read: release 1.0's route stage, or the ECO's
+ROUTED_STAGE ?= route
+ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
+FLOORPLAN_DEF ?= $(FLOW_DIR)/scan_swap/$(TOP).def
+
 include tools/tools.mk
+include tools/eco.mk
 -include flow/flow.mk
+-include flow/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth counts equiv equiv_layout FORCE
@@ -121,13 +128,13 @@ signoff:
 signoff_run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-scan_shift_routed: $(FLOW_DIR)/route/$(TOP).odb
+scan_shift_routed: $(ROUTED_DIR)/$(TOP).odb
 	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=route
 
-xcheck_routed: $(FLOW_DIR)/route/$(TOP).odb
-	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FLOW_DIR)/route/$(TOP).v
+xcheck_routed: $(ROUTED_DIR)/$(TOP).odb
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(ROUTED_DIR)/$(TOP).v
 
-routed_rules: $(FLOW_DIR)/route/$(TOP).odb
+routed_rules: $(ROUTED_DIR)/$(TOP).odb
 	python3 scripts/dac_order.py --check
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/scan_swap/$(TOP).def --placed $(FLOW_DIR)/route/$(TOP).def
-	python3 scripts/slvt_share.py $(FLOW_DIR)/route/$(TOP).def
+	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(ROUTED_DIR)/$(TOP).def
+	python3 scripts/slvt_share.py $(ROUTED_DIR)/$(TOP).def

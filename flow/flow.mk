@@ -85,13 +85,13 @@ GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 .PHONY: gds
 gds: $(GDS_DIR)/$(TOP).gds
 
-$(GDS_DIR)/inputs.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
-	$(call stamp,$(FLOW_DIR)/route/$(TOP).def flow/gds.py $(GDS_CELLS) $(GDS_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),)
+$(GDS_DIR)/inputs.sha256: $(ROUTED_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ROUTED_DIR)/$(TOP).def flow/gds.py $(GDS_CELLS) $(GDS_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),)
 
 $(GDS_DIR)/$(TOP).gds: $(GDS_DIR)/inputs.sha256
 	@echo "layout: gds"
 	@/usr/bin/time -f "gds: %e s, peak %M kB" -o $(GDS_DIR)/usage.txt \
-	  klayout -zz -r flow/gds.py -rd design=$(TOP) -rd def=$(FLOW_DIR)/route/$(TOP).def -rd out=$@ -rd tech=$(GDS_TECH) \
+	  klayout -zz -r flow/gds.py -rd design=$(TOP) -rd def=$(ROUTED_DIR)/$(TOP).def -rd out=$@ -rd tech=$(GDS_TECH) \
 	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd cells="$(GDS_CELLS)" -rd empty="fakeram_.*" \
 	  > $(GDS_DIR)/gds.log 2>&1 || { tail -n 20 $(GDS_DIR)/gds.log; exit 1; }
 	@cat $(GDS_DIR)/usage.txt
@@ -111,14 +111,14 @@ CLOCK_THREADS := 4
 .PHONY: clock_report
 clock_report: $(CLOCK_REPORT_DIR)/pass
 
-$(CLOCK_REPORT_DIR)/inputs.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
-	$(call stamp,$(FLOW_DIR)/route/$(TOP).def $(FLOW_DIR)/route/$(TOP).spef scripts/clock_report.tcl $(SDC_FILES) \
+$(CLOCK_REPORT_DIR)/inputs.sha256: $(ROUTED_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(ROUTED_DIR)/$(TOP).def $(ROUTED_DIR)/$(TOP).spef scripts/clock_report.tcl $(SDC_FILES) \
 	  $(CLOCK_SDC_func) $(CLOCK_SDC_shift),$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES))
 
 $(CLOCK_REPORT_DIR)/%.txt: $(CLOCK_REPORT_DIR)/inputs.sha256
 	@echo "clock report: $*"
 	@rm -f $@ $(CLOCK_REPORT_DIR)/$*.status
-	@CLOCK_DEF=$(FLOW_DIR)/route/$(TOP).def CLOCK_SPEF=$(FLOW_DIR)/route/$(TOP).spef \
+	@CLOCK_DEF=$(ROUTED_DIR)/$(TOP).def CLOCK_SPEF=$(ROUTED_DIR)/$(TOP).spef \
 	  CLOCK_LIBS="$(CLOCK_LIBS_$(word 2,$(subst _, ,$*)))" CLOCK_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CLOCK_MODE=$(word 1,$(subst _, ,$*)) CLOCK_SDC=$(CLOCK_SDC_$(word 1,$(subst _, ,$*))) CLOCK_REPORT=$@ \
 	  openroad -exit -no_splash -threads $(CLOCK_THREADS) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$*.log 2>&1; \
@@ -140,7 +140,7 @@ ROUTED_PICTURE := doc/layout_routed.png
 .PHONY: layout_picture_routed
 layout_picture_routed: $(ROUTED_PICTURE)
 
-$(ROUTED_PICTURE): $(FLOW_DIR)/route/$(TOP).odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/route/$(TOP).def PICTURE_FILE=$(FLOW_DIR)/route/layout.png \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(FLOW_DIR)/route/picture.log 2>&1
-	magick $(FLOW_DIR)/route/layout.png -colors 8 -strip $@
+$(ROUTED_PICTURE): $(ROUTED_DIR)/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(ROUTED_DIR)/$(TOP).def PICTURE_FILE=$(ROUTED_DIR)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl > $(ROUTED_DIR)/picture.log 2>&1
+	magick $(ROUTED_DIR)/layout.png -colors 8 -strip $@

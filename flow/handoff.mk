@@ -2,9 +2,9 @@
 
 HANDOFF_DIR := build/handoff
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
-ROUTE_DB := $(FLOW_DIR)/route/$(TOP).odb
-ROUTE_DEF := $(FLOW_DIR)/route/$(TOP).def
-ROUTE_SPEF := $(FLOW_DIR)/route/$(TOP).spef
+ROUTE_DB := $(ROUTED_DIR)/$(TOP).odb
+ROUTE_DEF := $(ROUTED_DIR)/$(TOP).def
+ROUTE_SPEF := $(ROUTED_DIR)/$(TOP).spef
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_LIBS_SS = $(LIB_FILES)
 HANDOFF_LIBS_TT = $(TYPICAL_LIB_FILES)
@@ -26,7 +26,7 @@ $(2): $(HANDOFF_STAMPS)/$(notdir $(2)).sha256
 endef
 
 $(eval $(call handoff_copy,$(GDS_DIR)/$(TOP).gds,$(HANDOFF_DIR)/$(TOP).gds,$(GDS_DIR)/$(TOP).gds))
-$(eval $(call handoff_copy,$(FLOW_DIR)/route/$(TOP).v,$(HANDOFF_DIR)/$(TOP).v,$(ROUTE_DB)))
+$(eval $(call handoff_copy,$(ROUTED_DIR)/$(TOP).v,$(HANDOFF_DIR)/$(TOP).v,$(ROUTE_DB)))
 $(eval $(call handoff_copy,$(ROUTE_SPEF),$(HANDOFF_DIR)/$(TOP).spef,$(ROUTE_DB)))
 
 # constraints of each mode and corner, with plain numbers as port delays
@@ -55,13 +55,13 @@ $(HANDOFF_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 define handoff_sdc
 $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha256: $(ROUTE_DB) FORCE
-	$$(call stamp,$(FLOW_DIR)/route/$(TOP).v $(ROUTE_SPEF) constraints/$(1).sdc /opt/signoff/sdc.tcl \
+	$$(call stamp,$(ROUTED_DIR)/$(TOP).v $(ROUTE_SPEF) constraints/$(1).sdc /opt/signoff/sdc.tcl \
 	  scripts/handoff_sdc.tcl,$$(HANDOFF_SDC_LIBS_$(2)))
 
 $(HANDOFF_DIR)/$(1)_$(2).sdc: $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha256 $$(filter $(HANDOFF_LIB_DIR)/%,$$(HANDOFF_SDC_LIBS_$(2)))
 	@mkdir -p $(HANDOFF_DIR)/clock_insertion
 	SDC_SOURCE=constraints/$(1).sdc SDC_CORNER=$(2) SDC_LIBS="$$(HANDOFF_SDC_LIBS_$(2))" \
-	  SDC_NETLIST=$(FLOW_DIR)/route/$(TOP).v SDC_SPEF=$(ROUTE_SPEF) SDC_OUT=$$@.new \
+	  SDC_NETLIST=$(ROUTED_DIR)/$(TOP).v SDC_SPEF=$(ROUTE_SPEF) SDC_OUT=$$@.new \
 	  SDC_CLOCKS=$(HANDOFF_DIR)/clock_insertion/$(1)_$(2).txt \
 	  openroad -exit -no_splash -threads $(PNR_THREADS) scripts/handoff_sdc.tcl > $(HANDOFF_DIR)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_DIR)/sdc_$(1)_$(2).log; exit 1; }
@@ -71,7 +71,7 @@ $(SDC_CHECK_DIR)/$(1)_$(2)_source.txt: $(HANDOFF_STAMPS)/sdc_$(1)_$(2).sha256 $$
   scripts/handoff_timing_check.tcl
 	@mkdir -p $(SDC_CHECK_DIR)
 	CHECK_SDC=constraints/$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(HANDOFF_SDC_LIBS_$(2))" \
-	  CHECK_NETLIST=$(FLOW_DIR)/route/$(TOP).v CHECK_SPEF=$(ROUTE_SPEF) CHECK_FIGURES=$$@.new \
+	  CHECK_NETLIST=$(ROUTED_DIR)/$(TOP).v CHECK_SPEF=$(ROUTE_SPEF) CHECK_FIGURES=$$@.new \
 	  openroad -exit -no_splash -threads $(PNR_THREADS) scripts/handoff_timing_check.tcl \
 	  > $(SDC_CHECK_DIR)/$(1)_$(2)_source.log 2>&1 || { tail -n 20 $(SDC_CHECK_DIR)/$(1)_$(2)_source.log; exit 1; }
 	mv $$@.new $$@
@@ -81,7 +81,7 @@ $(SDC_CHECK_DIR)/$(1)_$(2).txt: $(HANDOFF_DIR)/$(1)_$(2).sdc $(SDC_CHECK_DIR)/$(
 	@rm -f $$@ $(SDC_CHECK_DIR)/$(1)_$(2).status
 	@echo "sdc check: $(1) $(2)"
 	@CHECK_SDC=$(HANDOFF_DIR)/$(1)_$(2).sdc CHECK_REFERENCE=$(SDC_CHECK_DIR)/$(1)_$(2)_source.txt \
-	  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(HANDOFF_SDC_LIBS_$(2))" CHECK_NETLIST=$(FLOW_DIR)/route/$(TOP).v \
+	  CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(HANDOFF_SDC_LIBS_$(2))" CHECK_NETLIST=$(ROUTED_DIR)/$(TOP).v \
 	  CHECK_SPEF=$(ROUTE_SPEF) CHECK_FIGURES=$(SDC_CHECK_DIR)/$(1)_$(2)_handoff.txt CHECK_TABLE=$$@ \
 	  CHECK_SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	  sta -no_splash -exit -threads $(PNR_THREADS) scripts/handoff_timing_check.tcl > $(SDC_CHECK_DIR)/$(1)_$(2).log 2>&1; \
@@ -149,11 +149,11 @@ chip_harness: $(CHIP_HARNESS_DIR)/check.txt
 
 define chip_harness_corner
 $(HANDOFF_STAMPS)/flat_$(1).sha256: $(ROUTE_DB) FORCE
-	$$(call stamp,$(FLOW_DIR)/route/$(TOP).v $(ROUTE_SPEF) constraints/func.sdc /opt/signoff/sdc.tcl scripts/chip_harness.tcl,$$(HANDOFF_LIBS_$(1)))
+	$$(call stamp,$(ROUTED_DIR)/$(TOP).v $(ROUTE_SPEF) constraints/func.sdc /opt/signoff/sdc.tcl scripts/chip_harness.tcl,$$(HANDOFF_LIBS_$(1)))
 
 $(CHIP_HARNESS_DIR)/flat_$(1).txt: $(HANDOFF_STAMPS)/flat_$(1).sha256
 	@mkdir -p $(CHIP_HARNESS_DIR)
-	HARNESS_SIDE=flat HARNESS_LIBS="$$(HANDOFF_LIBS_$(1))" HARNESS_NETLIST=$(FLOW_DIR)/route/$(TOP).v \
+	HARNESS_SIDE=flat HARNESS_LIBS="$$(HANDOFF_LIBS_$(1))" HARNESS_NETLIST=$(ROUTED_DIR)/$(TOP).v \
 	  HARNESS_SPEF=$(ROUTE_SPEF) HARNESS_SDC=constraints/func.sdc HARNESS_REPORT=$$@ \
 	  sta -no_splash -exit -threads $(PNR_THREADS) scripts/chip_harness.tcl > $(CHIP_HARNESS_DIR)/flat_$(1).log 2>&1 \
 	  || { tail -n 20 $(CHIP_HARNESS_DIR)/flat_$(1).log; exit 1; }

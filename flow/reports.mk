@@ -6,15 +6,15 @@ HOLD_PATHS_DIR := $(FLOW_DIR)/hold_paths
 HOLD_CASES := func_FF shift_FF func_SS shift_SS
 HOLD_LIBS_SS = $(LIB_FILES)
 HOLD_LIBS_FF = $(FAST_LIB_FILES)
-HOLD_DEF := $(FLOW_DIR)/route/$(TOP).def
-HOLD_SPEF := $(FLOW_DIR)/route/$(TOP).spef
+HOLD_DEF := $(ROUTED_DIR)/$(TOP).def
+HOLD_SPEF := $(ROUTED_DIR)/$(TOP).spef
 HOLD_SDC_func := constraints/func.sdc
 HOLD_SDC_shift := constraints/shift.sdc
 HOLD_THREADS := 4
 .PHONY: hold_paths
 hold_paths: $(foreach case,$(HOLD_CASES),$(HOLD_PATHS_DIR)/$(case).txt)
 
-$(HOLD_PATHS_DIR)/inputs.sha256: $(FLOW_DIR)/route/$(TOP).odb FORCE
+$(HOLD_PATHS_DIR)/inputs.sha256: $(ROUTED_DIR)/$(TOP).odb FORCE
 	$(call stamp,$(HOLD_DEF) $(HOLD_SPEF) scripts/hold_paths.tcl $(SDC_FILES) $(HOLD_SDC_func) $(HOLD_SDC_shift),$(LAYOUT_SETTINGS))
 
 $(HOLD_PATHS_DIR)/%.txt: $(HOLD_PATHS_DIR)/inputs.sha256
