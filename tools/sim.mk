@@ -38,14 +38,15 @@ scan_shift: $(FLOW_DIR)/$(SCAN_STAGE)/$(TOP).odb $(CELL_MODELS)
 # four-state reset check of the rtl and of the synthesized netlist
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 XCHECK_PASS := ^xcheck: 0 unknown values, 0 other failures$$
 
 xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	@mkdir -p $(XCHECK_DIR)
 	$(call sim_check,xcheck_tb,$(XCHECK_DIR)/rtl.log,--timescale 1ps/100fs \
-	  $(RTL_FILES) $(ICG_MODEL) $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS))
+	  $(RTL_FILES) $(ICG_MODEL) $(MACRO_MODELS) $(XCHECK_BENCH),$(XCHECK_PASS))
 	$(if $(XCHECK_NETLIST),$(call sim_check,xcheck_tb,$(XCHECK_DIR)/netlist.log,$(SIM_GATE_FLAGS) --timescale 1ps/100fs \
-	  $(CELL_MODELS) $(MACRO_MODELS) rtl/dpd_dac_order_pkg.sv $(XCHECK_NETLIST) tests/xcheck/xcheck_tb.sv,$(XCHECK_PASS)))
+	  $(CELL_MODELS) $(MACRO_MODELS) rtl/dpd_dac_order_pkg.sv $(XCHECK_NETLIST) $(XCHECK_BENCH),$(XCHECK_PASS)))
 
 # sram enables under the sign-off bench's stimulus, checked at the macro pins of the rtl and of the routed netlist
 # The check is built with verilate, as sign-off builds the same testbench.
