@@ -523,15 +523,30 @@ diff -ruN a/tb/peterhead_dpd_tb.sv b/tb/peterhead_dpd_tb.sv
  
      if (!(test_name inside {"workload", "lookup_edges", "tables", "capture", "capture_errors", "saturate",
 -                            "reset_core", "reset_ctrl", "reset_both", "collisions"})) begin
-+                            "reset_core", "reset_ctrl", "reset_both", "collisions", "saturation_flags",
++                            "reset_core", "reset_ctrl", "reset_both", "collisions", "saturation", "saturation_flags",
 +                            "saturation_timing", "saturation_clear", "saturation_reset"})) begin
        fail($sformatf("unknown test %s", test_name));
      end else begin
        test_started = 1'b1;
-@@ -2364,4 +2829,73 @@
+@@ -2364,4 +2829,88 @@
      $finish;
    end
  
++  // the four parts in one run, every flag cleared between them and the resets last
++  initial begin
++    wait (test_started);
++    if (test_name == "saturation") begin
++      test_saturation_flags();
++      write_register(ADDR_SATURATION, 32'hFF, 4'hF, RESP_OKAY, "SATURATION");
++      test_saturation_timing();
++      write_register(ADDR_SATURATION, 32'hFF, 4'hF, RESP_OKAY, "SATURATION");
++      test_saturation_clear();
++      write_register(ADDR_SATURATION, 32'hFF, 4'hF, RESP_OKAY, "SATURATION");
++      test_saturation_reset();
++      test_finished = 1'b1;
++    end
++  end
++
 +  initial begin
 +    wait (test_started);
 +    if (test_name == "saturation_flags") begin

@@ -90,7 +90,7 @@ ECO_ENABLES_SOURCES := $(addprefix $(ECO_SOURCES)/,tb/peterhead_dpd_tb_pkg.sv tb
   tests/enables/enable_check_pkg.sv tests/enables/sram_enable_check.sv
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) ROUTED_STAGE=eco \
   FLOORPLAN_DEF=$(RELEASE_FLOW)/scan_swap/$(TOP).def CHECKS_DIR=$(ECO_DIR)/own_checks HANDOFF_DIR=$(ECO_DIR)/handoff \
-  RTL_FILES="$(ECO_RTL_FILES)" ENABLES_SOURCES="$(ECO_ENABLES_SOURCES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+  RTL_FILES="$(ECO_RTL_FILES)" ENABLES_SOURCES="$(ECO_ENABLES_SOURCES)" XCHECK_BENCH=$(ECO_SOURCES)/tests/xcheck/xcheck_tb.sv \
   SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
 ECO_OWN_CHECKS := gds scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff
 

@@ -17,3 +17,21 @@ peterhead_dpd,setup_slack_ns,0.020611
 peterhead_dpd,synth_cells,31007
 peterhead_dpd,timed_endpoints,27446
 peterhead_dpd,wire_length_um,372042
+peterhead_dpd-eco1,bench_busy_from_ns,3559.2
+peterhead_dpd-eco1,bench_busy_to_ns,7678.9
+peterhead_dpd-eco1,bench_cycles,10313
+peterhead_dpd-eco1,bench_latency_cycles,7
+peterhead_dpd-eco1,bench_samples_per_cycle,8
+peterhead_dpd-eco1,cell_area_um2,5559.88
+peterhead_dpd-eco1,core_area_um2,28096.4
+peterhead_dpd-eco1,die_area_um2,29655.9
+peterhead_dpd-eco1,excepted_endpoints,24
+peterhead_dpd-eco1,exceptions,6
+peterhead_dpd-eco1,hold_slack_ns,0.00784
+peterhead_dpd-eco1,max_delays_ns,0.8138
+peterhead_dpd-eco1,period_ns,0.8138
+peterhead_dpd-eco1,power_mw,71.3018
+peterhead_dpd-eco1,setup_slack_ns,0.02072
+peterhead_dpd-eco1,synth_cells,30969
+peterhead_dpd-eco1,timed_endpoints,27482
+peterhead_dpd-eco1,wire_length_um,375715

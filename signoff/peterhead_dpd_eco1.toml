@@ -96,7 +96,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets routed again: the trial run's count with a quarter more
+# nets routed again: 205 in the trial run (runs, ECO for release 1.1), with a quarter more
 [[goal]]
 figure = "nets_rerouted"
-max = 240
+max = 256
