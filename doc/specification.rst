@@ -692,3 +692,89 @@ exceeds its margin several times, and none of the ten worst hold paths at FF
 in either mode passes through an SRAM, so the flow's hold repair keeps its
 uniform margin and takes no SRAM target. The hold path report of every
 routed layout gives these figures again.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the saturation flags as an ECO on the routed database of
+release 1.0. The RTL, testbench, model and layout scripts of release 1.0 stay
+as they are, and ``make`` still rebuilds the 1.0 database and views with the
+sums of its release run. The changes to the RTL, the testbench, the reset check
+and the model are patches in ``eco/``, which ``make`` applies to a copy in
+``build/eco/src``.
+
+Logic
+~~~~~
+
+The patched RTL has 9 more registers (the eight flags and the request flag of
+``SATURATION`` writes) and a new next state for 15 registers of release 1.0:
+the request toggle, ``waiting``, the slave's ``busy``, ``s_axi_bvalid`` and
+write error, read data bits 7 to 0, and the core's acknowledge and response
+error. No tool computes a functional patch, so the change is written as logic
+whose inputs are nets of the 1.0 netlist and whose outputs are the new next
+states (``eco/saturation_logic.sv``). Its inputs are register outputs, the old
+next-state nets of the changed registers, and terms that release 1.0 already
+computes: each lane's overflow term, copies of both synchronized resets, and
+the core's request start at the enable of the request clock gate. Every old
+cell keeps its function and its loads, so no 1.0 cell becomes dead or is
+removed.
+
+Two outputs need a term that the 1.0 netlist has only inside other logic. A
+``SATURATION`` write completes in the core, so the core's acknowledge gains a
+toggle, and while the core takes a request the old acknowledge toggles exactly
+when the old finish term is high. The XOR of the old next state with the
+register's value recovers that term, and the response error is cleared in the
+cycle of a ``SATURATION`` write only where it was low.
+
+The overflow terms and the reset copies carry no name. The script
+``scripts/eco_taps.py`` finds them by simulating the 1.0 netlist on
+2,048 random register states and taking, in each lane, the one net that
+matches the term on every sample. Synthesis maps the logic to 66 cells with
+the libraries and barred cells of release 1.0. The ECO netlist is then proved
+equal to the synthesized patched RTL, by the equivalence check of the flow and
+by the sign-off command, so a wrong match or a wrong term fails there.
+
+Layout
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What is done
+   * - flops
+     - each flag beside the driver of its lane's overflow term, on the clock
+       net of the lane's stage 5 registers; the request flag beside the other
+       request flags on ``aclk``
+   * - logic cells
+     - at the mean of the cells that each connects to, a net of the 1.0 layout
+       counting at its driver, then moved 20 times to the mean of its
+       neighbours
+   * - legal sites
+     - fill and decaps taken out within 3 um and 4 rows of each new cell, the
+       new cells legalized with every other cell locked, and every removed
+       fill or decap cell that no new cell overlaps put back under its name
+   * - scan
+     - each flop goes just ahead of a flop on its own clock net, where the
+       chain lengthens least, and takes that flop's scan enable
+   * - repair
+     - slew and capacitance, then setup with 10 ps of margin, then hold with
+       the 1.0 margin of 10 ps, on the global routes, with every 1.0 cell and
+       net held, so that only new nets are buffered and new cells sized
+   * - route
+     - every net whose pins changed loses its wires, then an incremental
+       global route and a detailed route
+   * - timing
+     - every endpoint at SS and FF in both modes, by the sign-off command; a
+       failing endpoint, new or not, would be repaired by a further round
+
+The clear of a flag runs from the core's request start, which arrives late in
+the cycle, across the die to the lane, and the first trial missed setup there
+by 28.7 ps until the setup repair buffered the new nets. Lane 7's flag reaches
+the register block over about 180 um, and the slew repair comes first so that
+hold repair sees real slews.
+
+The plan counted 40 to 60 cells before repeaters. The mapped logic has 66
+cells and the 9 flops, because the registers' inverted outputs need
+inverters, the address decode takes 14 register bits and the logic keeps every
+old next-state net. With repeaters and hold buffers 84 cells are added.
