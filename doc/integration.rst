@@ -757,3 +757,55 @@ where another path into an end is the worst one. In the route stage's report
 the worst setup slack of the whole block at SS is 14.6 ps, in the correlators,
 and the worst hold slack at FF is 8.5 ps, at the AXI4-Lite write data inputs,
 so the mapper's paths are not the limit.
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 block with the saturation flags added by an ECO
+(specification, section Release 1.1 ECO). ``make eco`` builds its routed
+database from that of release 1.0, and ``make signoff`` writes its views into
+``build/eco/handoff/`` with the same read-back, SDC check and chip-level trial
+as above. The outline, every pin and the abstract are those of release 1.0,
+byte for byte, so a chip floorplan made for release 1.0 takes release 1.1
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x50440100
+     - 0x50440110
+   * - ``SATURATION`` at 0x0010
+     - reserved, reads as zero
+     - one sticky flag per phase (interface document, section Saturation
+       flags)
+   * - ``clk`` insertion, all registers, SS (min, mean, max)
+     - 253.9, 270.1, 276.6 ps
+     - 254.2, 270.4, 277.5 ps
+   * - ``clk`` insertion, all registers, FF
+     - 151.6, 160.2, 164.6 ps
+     - 151.9, 160.4, 164.8 ps
+   * - ``aclk`` insertion, all registers, SS and FF
+     - 270.8, 272.3, 273.4 ps and 157.1, 158.3, 159.6 ps
+     - 270.8, 272.4, 273.4 ps and 157.1, 158.3, 159.6 ps
+   * - lag of ``aclk`` behind ``clk``, at most
+     - 21.1 ps
+     - 21.4 ps
+   * - lead of ``aclk`` before ``clk``, at most, functional and scan shift
+     - 36.3 ps and 12.2 ps
+     - 36.0 ps and 11.9 ps
+   * - worst setup between the clocks, SS, ``clk`` to ``aclk`` and back
+     - 186.3 ps and 182.9 ps
+     - 97.1 ps and 100.9 ps
+
+The nine new flops join the ``clk`` tree's leaves and the ``aclk`` tree, so
+the insertion delays of the port groups moved by at most 0.9 ps, and the
+port budgets are unchanged. The paths from the flags to the read data are
+single-cycle paths from ``clk`` to ``aclk``, and the ``SATURATION`` clear runs
+from ``aclk`` to ``clk``. They lower the setup slack between the clocks but
+not the alignment bounds, which hold at FF still sets. The figures come from
+``build/eco/handoff/clock_insertion.txt`` of the ECO layout of commit
+``a9f335e``.

@@ -108,3 +108,13 @@ eco_function_checks: $(ECO_SOURCES)/applied
 
 eco_model_tests: $(ECO_SOURCES)/applied
 	cd $(ECO_SOURCES) && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest discover -s model
+
+# picture of the ECO: its nets and cells over the release 1.0 layout
+ECO_PICTURE := doc/layout_eco.png
+.PHONY: eco_picture
+eco_picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_LAYOUT).odb flow/picture_eco.tcl
+	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_FILE=$(ECO_FLOW)/eco/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_eco.tcl > $(ECO_FLOW)/eco/picture.log 2>&1
+	magick $(ECO_FLOW)/eco/layout.png -colors 8 -strip $@

@@ -122,3 +122,33 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,549.8
      - ``release_1_0.rst``
+   * - release 1.1 ECO, first trial: hold repaired on every net, no setup repair
+     - trial of ``flow/eco.tcl`` before ``f1eb4a6``
+     - ECO routed, extracted
+     - −28.7 (flag clear paths)
+     - −38.8
+     - +9.9
+     - 0
+     - 0 router
+     - not recorded
+     - ``eco_release_1_1.rst``
+   * - release 1.1 ECO, new nets repaired alone; first ECO sign-off
+     - ``f1eb4a6``
+     - GDS, SIGNOFF FAIL (design: 16 bench runs, record)
+     - +20.72 (sign-off)
+     - 0
+     - +7.84 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,559.9
+     - ``eco_release_1_1.rst``
+   * - release 1.1 ECO, bench in 12 runs; ECO sign-off with ``--record``
+     - ``a9f335e``
+     - GDS, SIGNOFF PASS, views
+     - +20.72 (sign-off)
+     - 0
+     - +7.84 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,559.9
+     - ``eco_release_1_1.rst``
