@@ -77,9 +77,9 @@ figure = "die_height_um"
 min = 121.7
 max = 121.8
 
-# the change (runs, ECO for release 1.1): 9 flops and 74 mapped cells, and up to 30
-# repeaters and hold buffers on the 16 nets that cross the die between the lanes and the
-# register block and on the new scan hops
+# the change (specification, Release 1.1 ECO): 9 flops and 66 mapped cells, and up to 38
+# repeaters and hold buffers, two on each of the 16 nets that cross the die between the
+# lanes and the register block and six on the new scan hops
 [[goal]]
 figure = "cells_added"
 max = 113
@@ -96,7 +96,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# nets routed again: 205 in the trial run (runs, ECO for release 1.1), with a quarter more
+# nets routed again: 205 in the trial run (run record Release 1.1: saturation flags as an
+# ECO), with a quarter more
 [[goal]]
 figure = "nets_rerouted"
 max = 256
