@@ -1,5 +1,162 @@
-Peterhead-DPD release 1.0
-=========================
+Peterhead-DPD release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 block with ``SATURATION`` (0x0010), one sticky
+flag per DAC phase that firmware reads to see where a correction drives a
+phase into saturation, and ``ID`` 0x50440110. It is built as an ECO on the
+routed database of release 1.0 (specification, section Release 1.1 ECO), so
+the outline, the pins, the abstract and the place of every 1.0 cell are
+unchanged. Release 1.1 is at commit ``ff2c171``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``ff2c171`` rebuilt release 1.0 from its RTL, signed it off again with
+``--release`` (SIGNOFF PASS, 29 checks), checked its routed DEF and all 13
+views against the sums of its release run (section Release 1.0), built the ECO on its routed database, proved
+the ECO netlist equal to the patched RTL, and ran
+``signoff run signoff/peterhead_dpd_eco1.toml --release``, which ended in
+**SIGNOFF PASS** with 30 checks passed (frozen, lock and record among them;
+antenna, rebuilt, levels and faults not applicable) and nothing pending. The
+own checks passed on the ECO layout: scan shift through all 16 chains, the
+four-state reset run, the SRAM enable check, the floorplan, pin order, scan
+and Vt rules, the clock report, the hold path report and the hand-off views
+with their read-back, SDC check, chip-level trial and mapper report (run
+record *Release 1.1: saturation flags as an ECO*).
+
+Views
+~~~~~
+
+``make signoff`` writes the 1.1 views into ``build/eco/handoff/``. Their sizes
+and SHA-256 sums from the release run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Bytes
+     - SHA-256
+   * - ``peterhead_dpd.gds``
+     - layout, kit cells merged, SRAMs as empty cells
+     - 56,320,928
+     - ``6de9094cb9b492173effa79d6c25a05fc2b3ce35320943a5cda9084a2cfd0a76``
+   * - ``peterhead_dpd.lef``
+     - abstract, byte for byte that of release 1.0
+     - 114,028
+     - ``a032f0b548cfcb9b503745eee9b2751c4c675c32f3f2603075c1d05343b3e254``
+   * - ``peterhead_dpd.v``
+     - routed netlist without tap, decap and filler cells
+     - 7,795,238
+     - ``2022081b3b277cd5127c05a2a2c37c0c978c4fe7453aeff13cfa988e52fecc1e``
+   * - ``peterhead_dpd.spef``
+     - extracted parasitics
+     - 49,583,019
+     - ``6f7af873540d54d5c7da0ee9dd2d3c7582401e4e91f82e259ac1577e679034c3``
+   * - ``func_SS.sdc``
+     - functional constraints, SS
+     - 3,875
+     - ``a709e7d6492661ca97d9b44dd4b79570abc0b3950bef906328a88e8c30803d1e``
+   * - ``func_TT.sdc``
+     - functional constraints, TT
+     - 3,875
+     - ``b42ef7fa270bf842f620ef125f34437682c338fa8be723c5378f508a6a4c9fe1``
+   * - ``func_FF.sdc``
+     - functional constraints, FF
+     - 3,872
+     - ``bc38251727c158d8f94f040282688cb46aa838b5e57feda7b53bf7718e65901a``
+   * - ``shift_SS.sdc``
+     - scan shift constraints, SS
+     - 4,085
+     - ``1da13cebc24e3683ad5082fb8bcf28869c00f91e0ea213cda02cb37c3559be58``
+   * - ``shift_TT.sdc``
+     - scan shift constraints, TT
+     - 4,083
+     - ``8a5ca1855b4bb29903cda89a41b50a8429de0e1e2d026638247e0145f0da50d0``
+   * - ``shift_FF.sdc``
+     - scan shift constraints, FF
+     - 4,081
+     - ``290b7ea9233f6df494ed5d9063f801e039b121bbbb71d777f14bae1125dc1d84``
+   * - ``peterhead_dpd_SS.lib``
+     - timing model, SS
+     - 2,021,402
+     - ``3ddb05cf1cc4306954f7d16ebc941b862a356d68a0b24cfa0f353fbb336ecbca``
+   * - ``peterhead_dpd_TT.lib``
+     - timing model, TT
+     - 1,968,002
+     - ``72dd070054692296b84c01a1e708cdb495202c2de4a3161d5eebd321a663d14b``
+   * - ``peterhead_dpd_FF.lib``
+     - timing model, FF
+     - 2,013,863
+     - ``0ea78ed6e4f096d75b4a50d335f2fc17b4fdc889c3aba4346e094d3103ff20c2``
+
+The ECO's routed DEF has the SHA-256
+``b879cfe538022f801c8c12c9fd8a1842f1706ca72f4365535c672745e52ffb7c``.
+The use of each view is as for release 1.0. The integration notes (*Peterhead-DPD
+integration notes*, section Release 1.1) give the insertion delays and clock
+bounds that moved.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1
+   * - cells added, moved, removed, resized
+     - at most 113, 0, 0, 0
+     - 84, 0, 0, 0
+   * - nets routed again
+     - at most 256
+     - 205
+   * - setup slack, functional mode at SS
+     - at least 0
+     - +20.72 ps
+   * - hold slack at FF
+     - at least 0
+     - +7.84 ps
+   * - new flag paths, setup at SS and hold at FF
+     - at least 0
+     - +51.2 ps and +48.3 ps
+   * - samples per cycle and latency, sustained workload
+     - at least 8; at most 10 cycles
+     - 8; 7
+   * - first read of a new flag
+     - 5 or 6 core cycles by the phase of ``aclk``
+     - 5 and 6, checked in every lane
+   * - port-register skew, clock slew
+     - 40.7 ps, 60 ps
+     - 15.7 ps, 29.5 ps at the registers at TT
+   * - static drop and power (estimates)
+     - at most 3 %; none set
+     - 1.16 %; 71.3 mW
+   * - coverage
+     - 90 % of lines and branches
+     - 100 % of lines, 98.7 % of branches
+   * - mutants
+     - 85 % of all, 70 % of control
+     - 30 of 30, 19 of 20
+   * - mapper, worst setup at SS and hold at FF
+     - reported
+     - +194.6 ps and +25.9 ps
+
+Estimates and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM figures rest on the typical-only view, as in release 1.0. The one
+surviving control mutant of the sign-off command holds lane 1's table enable
+at 1; the own SRAM enable check catches it. No repair round after the ECO's
+route was needed, so that step of the specification has not run. The DRC deck
+ran on 65 of the die's 325 windows.
+
+Release 1.0
+-----------
 
 Release 1.0 of Peterhead-DPD is the hard block of commit ``9d523b6``,
 a dynamic-error predistorter for one transmit channel of an RF-sampling DAC,
@@ -7,7 +164,7 @@ a dynamic-error predistorter for one transmit channel of an RF-sampling DAC,
 commit ``3df408f``, and the layout is built from the RTL by ``make signoff``.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 ``9d523b6`` rebuilt the block from the RTL and ran
@@ -25,7 +182,7 @@ the hand-off views with their read-back, the SDC check and the chip-level
 trial.
 
 Views
------
+~~~~~
 
 The views are built by ``make signoff`` (its last step, ``make handoff``)
 into ``build/handoff/`` and are not committed. Their sizes and SHA-256 sums
@@ -91,6 +248,12 @@ from the release run are:
      - 2,013,760
      - ``b9987957fffb848d2f6b6f45e8840492cd16729b2dbaf5189186cdd8304a8bc7``
 
+The routed DEF of the release run has the SHA-256
+``2b67a746c2943e4518fc7d705ba704993dca11424f6e4037362cd1bc1ead7553``.
+``make release_1_0_sums`` checks the DEF and the views against these sums
+(``doc/release_1_0.sha256``), as the last step of the release 1.0 part of
+``make signoff``.
+
 The SPEF holds one extraction for every corner, since the kit has one set of
 extraction rules. Each SDC gives its port delays as numbers against the
 block's clock ports for one mode and one corner. The use of each view, the
@@ -98,7 +261,7 @@ clocks, port budgets, pins, power and the limits of the models are given in
 the integration notes (*Peterhead-DPD integration notes*).
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +322,7 @@ Per-corner figures are given in the integration notes and in
 ``runs/release_1_0.rst``.
 
 Estimates
----------
+~~~~~~~~~
 
 The SRAMs have a typical view only, read at every corner and derated by 10 %
 either way. Every slack through an SRAM, the SRAMs' share of the power and the
@@ -171,7 +334,7 @@ GDS, checked by their LEF pins. The timing models carry no on-chip variation
 on their delay arcs, no noise data and no scan shift mode.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * The DRC deck ran on 65 of the die's 325 windows, as the sign-off command
   chooses them.

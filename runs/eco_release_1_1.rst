@@ -198,6 +198,31 @@ table enable held at 1, which changes no port. The own enable check on the
 patched RTL with that mutant in lane 1 alone reported 5,006 errors in the
 workload run, while the testbench alone passed.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``ff2c171``, with an empty build folder, passed all 21 steps in 76 minutes:
+
+* release 1.0 rebuilt from the RTL and signed off again with ``--release``
+  (SIGNOFF PASS, 29 checks), its own checks passed, and
+  ``make release_1_0_sums`` found the routed DEF and all 13 views at the sums
+  of the 1.0 release run;
+* the ECO rebuilt in 48 s with the same DEF (SHA-256 ``b879cfe5...``) and GDS
+  (``6de9094c...``) as the run of ``a9f335e``, and eqcheck proved its netlist
+  equal to the patched RTL;
+* ``signoff run signoff/peterhead_dpd_eco1.toml --release`` ended in
+  SIGNOFF PASS, 30 checks, the recorded figures matched
+  (``runs/release_1_1_signoff.txt``)::
+
+     PASS  frozen       4 of 4 items passed, 211 s
+     PASS  goals        13 of 13 items passed, 0 s
+     PASS  record       20 of 20 items passed, 0 s
+     SIGNOFF PASS peterhead_dpd-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* every own check passed on the ECO layout, and the 1.1 views came out with
+  the sums of the run of ``a9f335e``, listed in the release notes.
+
 Checks seen to fail
 -------------------
 

@@ -152,3 +152,13 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,559.9
      - ``eco_release_1_1.rst``
+   * - release 1.1 run from a clean checkout, ``--release``, both configurations
+     - ``ff2c171``
+     - GDS of both, SIGNOFF PASS of both, views
+     - +20.72 (sign-off)
+     - 0
+     - +7.84 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,559.9
+     - ``eco_release_1_1.rst``
