@@ -152,8 +152,8 @@ the release run at `ff2c171` rebuilt bit for bit.
 
 - `signoff`, the sign-off command: only its SIGNOFF PASS signs the design off.
 - The synthesis, layout, simulation and equivalence tools named in
-  `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3, GNU make, and
-  ImageMagick for the pictures.
+  `tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3, GNU make, GNU
+  patch for the release 1.1 sources, and ImageMagick for the pictures.
 - The ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Commands
