@@ -10,15 +10,13 @@ EQUIV_DIR := build/flow/equiv
 LAYOUT_NETLIST ?= build/flow/detail_place/$(TOP).v
 LAYOUT_EQUIV_DIR := build/flow/equiv_layout
 
-# the routed layout that the sign-off steps read: release 1.0's route stage, or the ECO's
+# the routed layout that the sign-off steps read
 ROUTED_STAGE ?= route
 ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
 FLOORPLAN_DEF ?= $(FLOW_DIR)/scan_swap/$(TOP).def
 
 include tools/tools.mk
-include tools/eco.mk
 -include flow/flow.mk
--include flow/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth counts equiv equiv_layout FORCE
@@ -80,7 +78,7 @@ $(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 CI_DIR := build/ci
-CI_STEPS := model_tests function_checks enables_rtl eco_model_tests eco_function_checks detail_place equiv_layout \
+CI_STEPS := model_tests function_checks enables_rtl detail_place equiv_layout \
   early_signoff check_floorplan
 
 .PHONY: ci $(filter-out detail_place equiv_layout check_floorplan,$(CI_STEPS))
@@ -110,19 +108,15 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 -include flow/reports.mk
 
 # sign-off
-# Rebuilds release 1.0 from the RTL to the GDS, runs the sign-off command on it, and then
-# the project's own checks: scan shift through every chain of the routed netlist, the
-# four-state reset run of the RTL and the routed netlist, the SRAM enables of the RTL and
-# the routed netlist, the floorplan, scan and Vt rules on the routed DEF, the clock skew and
-# slew report and the hold path report at every corner, the hand-off views with their
-# read-back, the chip-level trial and the mapper report, and the sums of the release 1.0
-# views. Then the same for the release 1.1 ECO, built on the 1.0 routed database, with the
-# equivalence of its netlist and the patched RTL.
-SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff \
-  release_1_0_sums eco eco_equiv eco_gds eco_signoff_run eco_scan_shift_routed eco_xcheck_routed eco_enables \
-  eco_routed_rules eco_clock_report eco_hold_paths eco_handoff
+# Builds the block from the RTL to the GDS, runs the sign-off command on it, and then the
+# project's own checks: scan shift through every chain of the routed netlist, the four-state
+# reset run of the RTL and the routed netlist, the SRAM enables of the RTL and the routed
+# netlist, the floorplan, spare, scan and Vt rules on the routed DEF, the clock skew and slew
+# report and the hold path report at every corner, and the hand-off views with their
+# read-back, the chip-level trial and the mapper report.
+SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff
 
-.PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules release_1_0_sums
+.PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
 
 # The own checks run up to three sessions of four threads side by side.
 signoff:
@@ -142,7 +136,3 @@ routed_rules: $(ROUTED_DIR)/$(TOP).odb
 	python3 scripts/dac_order.py --check
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(ROUTED_DIR)/$(TOP).def
 	python3 scripts/slvt_share.py $(ROUTED_DIR)/$(TOP).def
-
-# the release 1.0 routed DEF and views, against the sums of its release run
-release_1_0_sums: handoff
-	sha256sum --check doc/release_1_0.sha256

@@ -26,6 +26,7 @@ TABLE_STRIDE = 0x800
 INDEX_MEMORY_BASE = 0x8000
 RESIDUAL_MEMORY_BASE = 0x9000
 CAPTURE_MEMORY_SIZE = 0x1000
+SATURATION_ADDRESS = 0x0010
 
 DAC_ORDER = read_order()
 
@@ -100,10 +101,17 @@ class PatternFormer:
 
 # correction lookup
 
-def lookup_code(sample, correction):
+def rounded_sum(sample, correction):
     total = signed(signed(sample, 16) + signed(correction, 16) + 2, 18)
-    shifted = total >> 2
-    return saturate(shifted, -8192, 8191) + MID_SCALE
+    return total >> 2
+
+
+def lookup_code(sample, correction):
+    return saturate(rounded_sum(sample, correction), -8192, 8191) + MID_SCALE
+
+
+def lookup_saturates(sample, correction):
+    return not -8192 <= rounded_sum(sample, correction) <= 8191
 
 
 def table_sram_word(table, address):
@@ -149,15 +157,40 @@ def map_cells(codes):
 MID_SCALE_CELLS = map_cells([MID_SCALE] * LANES)
 
 
+# saturation flags, bit p for phase p
+
+def saturation_clear_mask(data, strobe=0xF):
+    return data & 0xFF if strobe & 1 else 0
+
+
+class SaturationFlags:
+    def __init__(self):
+        self.value = 0
+
+    # a saturation at the edge at which a clear takes effect wins
+    def load(self, saturated, clear=0):
+        self.value = (self.value & ~clear | saturated) & 0xFF
+
+    def reset(self, core=False, control=False):
+        # aresetn alone does not reach the flags
+        if core:
+            self.value = 0
+
+    def read(self):
+        return self.value
+
+
 # lookup pipeline, one call per core cycle
 
 class Datapath:
     def __init__(self, tables=None):
         self.tables = tables if tables is not None else blank_tables()
+        self.flags = SaturationFlags()
         self.reset()
 
     def reset(self):
         zeros = [0] * LANES
+        self.flags.reset(core=True)
         self.pattern = PatternFormer()
         self.input_stage = (zeros, True)
         self.index_stage = (zeros, [transition_index(MID_CODE, MID_CODE)] * LANES, True)
@@ -167,17 +200,23 @@ class Datapath:
         self.mapper_stage = MID_SCALE_CELLS
         self.output_stage = MID_SCALE_CELLS
 
-    def step(self, data, valid=True, mute=False):
+    # clear holds the SATURATION bits whose clear takes effect at this edge
+    def step(self, data, valid=True, mute=False, clear=0):
         dac_cell = self.output_stage
 
         self.output_stage = self.mapper_stage
         self.mapper_stage = map_cells(self.code_stage)
 
         samples, corrections, muted = self.correction_stage
+        saturated = 0
         if muted:
             self.code_stage = [MID_SCALE] * LANES
         else:
             self.code_stage = [lookup_code(s, c) for s, c in zip(samples, corrections)]
+            for lane in range(LANES):
+                if lookup_saturates(samples[lane], corrections[lane]):
+                    saturated |= 1 << lane
+        self.flags.load(saturated, clear)
 
         samples, indices, words, muted = self.read_stage
         corrections = [select_entry(word, index) for word, index in zip(words, indices)]
@@ -212,6 +251,21 @@ def expected_codes(words, tables, previous=MID_CODE):
             lookup_code(samples[lane], tables[lane][indices[lane]])
             for lane in range(LANES)
         ])
+    return result
+
+
+def expected_saturation(words, tables, previous=MID_CODE):
+    pattern = PatternFormer(previous)
+    result = []
+    for word in words:
+        samples = taken_samples(word)
+        indices = pattern.form(samples, word.mute)
+        saturated = 0
+        if not word.mute:
+            for lane in range(LANES):
+                if lookup_saturates(samples[lane], tables[lane][indices[lane]]):
+                    saturated |= 1 << lane
+        result.append(saturated)
     return result
 
 

@@ -400,6 +400,141 @@ class AddressMapTest(unittest.TestCase):
         self.assertEqual(model.read_table_word(tables, address), 0xAABB7744)
 
 
+class SaturationTest(unittest.TestCase):
+    def saturating_tables(self):
+        # entry {16, 16} of table 2 saturates a word of zero samples on its own
+        tables = model.blank_tables()
+        tables[2][model.transition_index(16, 16)] = 0x7FFE
+        return tables
+
+    def flags_after(self, datapath, words, clears=None):
+        clears = clears or {}
+        values = []
+        for cycle, word in enumerate(words):
+            datapath.step(word.data, word.valid, word.mute, clear=clears.get(cycle, 0))
+            values.append(datapath.flags.read())
+        return values
+
+    def test_limits_of_the_rounded_sum(self):
+        cases = [
+            (0x7FFD, 0x0000, False), (0x7FFE, 0x0000, True), (0x7FFF, 0xFFFE, False), (0x7FFF, 0xFFFF, True),
+            (0x8001, 0xFFFD, False), (0x8000, 0xFFFD, True), (0x8000, 0xFFFE, False), (0x8000, 0x0000, False),
+            (0x0000, 0x7FFD, False), (0x0000, 0x7FFE, True), (0x0000, 0x8000, False),
+            (0x7FFF, 0x7FFF, True), (0x8000, 0x8000, True),
+        ]
+        for sample, correction, saturates in cases:
+            with self.subTest(sample=sample, correction=correction):
+                self.assertEqual(model.lookup_saturates(sample, correction), saturates)
+
+    def test_code_alone_does_not_show_saturation(self):
+        self.assertEqual(model.lookup_code(0x7FFD, 0), model.lookup_code(0x7FFE, 0))
+        self.assertEqual(model.lookup_code(0x8001, 0xFFFD), model.lookup_code(0x8000, 0xFFFD))
+
+    def test_flag_loads_with_the_stage_5_code(self):
+        datapath = model.Datapath()
+        samples = [0x0800] * model.LANES
+        samples[3] = 0x7FFF
+        words = [InputWord(samples, True, False)] + steady_words(6, [0x0800] * model.LANES)
+        self.assertEqual(self.flags_after(datapath, words), [0, 0, 0, 0, 0x08, 0x08, 0x08])
+
+    def test_each_lane_and_sign(self):
+        for lane in range(model.LANES):
+            for value in (0x7FFF, 0x8000):
+                samples = [0x0800] * model.LANES
+                samples[lane] = value
+                tables = model.blank_tables()
+                for previous in (16, 17):
+                    tables[lane][model.transition_index(previous, 0)] = 0xFFFD
+                datapath = model.Datapath(tables)
+                words = [InputWord(samples, True, False)] + steady_words(5, [0x0800] * model.LANES)
+                with self.subTest(lane=lane, sample=value):
+                    self.assertEqual(self.flags_after(datapath, words)[-1], 1 << lane)
+
+    def test_flags_are_sticky(self):
+        datapath = model.Datapath()
+        words = [InputWord([0x7FFF] + [0x0800] * 7, True, False)] + steady_words(40, [0x0800] * model.LANES)
+        self.assertEqual(self.flags_after(datapath, words)[4:], [0x01] * 37)
+
+    def test_muted_word_sets_no_flag(self):
+        datapath = model.Datapath(self.saturating_tables())
+        words = [InputWord([0x7FFF] * 8, True, True), InputWord([0x8000] * 8, False, True)]
+        words += [InputWord([0x7FFF] * 8, True, True)] * 6
+        self.assertEqual(self.flags_after(datapath, words), [0] * 8)
+
+    def test_invalid_word_saturates_by_correction_alone(self):
+        tables = self.saturating_tables()
+        words = [InputWord([0x7FFF] * 8, False, False)] * 6
+        self.assertEqual(self.flags_after(model.Datapath(tables), words)[-1], 0x04)
+        tables[2][model.transition_index(16, 16)] = 0x7FFD
+        self.assertEqual(self.flags_after(model.Datapath(tables), words)[-1], 0)
+
+    def test_clear_mask_follows_strobe_zero(self):
+        self.assertEqual(model.saturation_clear_mask(0xFFFFFF04), 0x04)
+        self.assertEqual(model.saturation_clear_mask(0x000000FF, strobe=0xE), 0)
+        self.assertEqual(model.saturation_clear_mask(0x00000101, strobe=0x1), 0x01)
+
+    def test_clear_leaves_other_bits(self):
+        datapath = model.Datapath()
+        words = [InputWord([0x7FFF] * 8, True, False)] + steady_words(6, [0x0800] * model.LANES)
+        values = self.flags_after(datapath, words, clears={5: 0x10})
+        self.assertEqual(values[4:], [0xFF, 0xEF, 0xEF])
+
+    def test_saturation_at_the_clear_edge_wins(self):
+        samples = [0x0800] * model.LANES
+        samples[3] = 0x7FFF
+        words = [InputWord(samples, True, False)] * 8
+        datapath = model.Datapath()
+        self.assertEqual(self.flags_after(datapath, words, clears={6: 0x08})[6], 0x08)
+
+        words = [InputWord(samples, True, False)] + steady_words(7, [0x0800] * model.LANES)
+        datapath = model.Datapath()
+        self.assertEqual(self.flags_after(datapath, words, clears={6: 0x08})[6], 0)
+
+    def test_clear_of_one_lane_and_saturation_of_another(self):
+        first = [0x0800] * model.LANES
+        first[3] = 0x7FFF
+        second = [0x0800] * model.LANES
+        second[6] = 0x7FFF
+        words = [InputWord(first, True, False), InputWord(second, True, False)] + steady_words(5, [0x0800] * 8)
+        values = self.flags_after(model.Datapath(), words, clears={5: 0x08})
+        self.assertEqual(values[4:], [0x08, 0x40, 0x40])
+
+    def test_core_reset_clears_and_control_reset_keeps(self):
+        datapath = model.Datapath()
+        words = [InputWord([0x8000, 0x7FFF] + [0x0800] * 6, True, False)] + steady_words(5, [0x0800] * 8)
+        self.flags_after(datapath, words)
+        self.assertEqual(datapath.flags.read(), 0x02)
+        datapath.flags.reset(control=True)
+        self.assertEqual(datapath.flags.read(), 0x02)
+        datapath.reset()
+        self.assertEqual(datapath.flags.read(), 0)
+
+    def test_no_flag_until_first_word_after_reset_reaches_stage_5(self):
+        datapath = model.Datapath()
+        datapath.reset()
+        values = self.flags_after(datapath, [InputWord([0x7FFF] * 8, True, False)] * 6)
+        self.assertEqual(values, [0, 0, 0, 0, 0xFF, 0xFF])
+
+    def test_cycle_model_matches_word_model(self):
+        tables = model.blank_tables()
+        for lane in range(model.LANES):
+            for entry in range(model.ENTRIES):
+                tables[lane][entry] = (entry * 613 + lane * 4001) & 0xFFFF
+        words = []
+        for cycle in range(60):
+            samples = [(cycle * 40961 + lane * 7919) & 0xFFFF for lane in range(model.LANES)]
+            words.append(InputWord(samples, cycle % 7 != 3, cycle % 11 == 5))
+        expected = model.expected_saturation(words, tables)
+        self.assertGreater(len(set(expected)), 8)
+
+        # clearing every bit at every edge leaves exactly the word in stage 5
+        everything = {cycle: 0xFF for cycle in range(len(words) + 4)}
+        values = self.flags_after(model.Datapath(tables), words + steady_words(4, [0] * 8), everything)
+        for cycle, saturated in enumerate(expected):
+            with self.subTest(cycle=cycle):
+                self.assertEqual(values[cycle + 4], saturated)
+
+
 class CaseFileTest(unittest.TestCase):
     def test_case_files_match_the_model(self):
         generated = {

@@ -9,6 +9,7 @@ module dpd_core_access (
   input  logic         request_memory,
   input  logic         request_result,
   input  logic         request_control,
+  input  logic         request_saturation,
   input  logic         request_write,
   input  logic [13:2]  request_address,
   input  logic [31:0]  request_wdata,
@@ -36,7 +37,8 @@ module dpd_core_access (
   output logic [7:0]   memory_address,
   input  logic [127:0] memory_rdata,
   output logic [6:0]   result_select,
-  input  logic [23:0]  result_data
+  input  logic [23:0]  result_data,
+  output logic [7:0]   saturation_clear
 );
 
   logic         hold;
@@ -125,6 +127,10 @@ module dpd_core_access (
   assign clear_request = request_wstrb[0] & request_wdata[1];
   assign control_refused = arm_request & monitor_busy;
 
+  // saturation register write
+  // the flags clear at the edge that takes the request, so the clear is done before the response
+  assign saturation_clear = {8{start & request_saturation & request_wstrb[0]}} & request_wdata[7:0];
+
   // access steps
   always_ff @(posedge clk) begin
     if (hold) begin
@@ -157,6 +163,7 @@ module dpd_core_access (
 
   // completion
   assign finish = (start & request_control)
+                | (start & request_saturation)
                 | (start & request_memory & monitor_busy)
                 | (table_read_cycle & !s2_mute)
                 | (table_data_cycle & !access_write)

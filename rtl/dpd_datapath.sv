@@ -13,7 +13,9 @@ module dpd_datapath (
   input  logic         table_write,
   input  logic [7:0]   table_address,
   input  logic [63:0]  table_wdata,
-  output logic [511:0] table_rdata
+  output logic [511:0] table_rdata,
+  input  logic [7:0]   saturation_clear,
+  output logic [7:0]   saturation
 );
 
   logic [127:0] s1_data;
@@ -60,7 +62,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[63:0]),
-    .s5_code       (lane_code[13:0])
+    .s5_code       (lane_code[13:0]),
+    .saturation_clear (saturation_clear[0]),
+    .saturation    (saturation[0])
   );
 
   dpd_lookup_lane u_lane1 (
@@ -75,7 +79,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[127:64]),
-    .s5_code       (lane_code[27:14])
+    .s5_code       (lane_code[27:14]),
+    .saturation_clear (saturation_clear[1]),
+    .saturation    (saturation[1])
   );
 
   dpd_lookup_lane u_lane2 (
@@ -90,7 +96,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[191:128]),
-    .s5_code       (lane_code[41:28])
+    .s5_code       (lane_code[41:28]),
+    .saturation_clear (saturation_clear[2]),
+    .saturation    (saturation[2])
   );
 
   dpd_lookup_lane u_lane3 (
@@ -105,7 +113,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[255:192]),
-    .s5_code       (lane_code[55:42])
+    .s5_code       (lane_code[55:42]),
+    .saturation_clear (saturation_clear[3]),
+    .saturation    (saturation[3])
   );
 
   dpd_lookup_lane u_lane4 (
@@ -120,7 +130,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[319:256]),
-    .s5_code       (lane_code[69:56])
+    .s5_code       (lane_code[69:56]),
+    .saturation_clear (saturation_clear[4]),
+    .saturation    (saturation[4])
   );
 
   dpd_lookup_lane u_lane5 (
@@ -135,7 +147,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[383:320]),
-    .s5_code       (lane_code[83:70])
+    .s5_code       (lane_code[83:70]),
+    .saturation_clear (saturation_clear[5]),
+    .saturation    (saturation[5])
   );
 
   dpd_lookup_lane u_lane6 (
@@ -150,7 +164,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[447:384]),
-    .s5_code       (lane_code[97:84])
+    .s5_code       (lane_code[97:84]),
+    .saturation_clear (saturation_clear[6]),
+    .saturation    (saturation[6])
   );
 
   dpd_lookup_lane u_lane7 (
@@ -165,7 +181,9 @@ module dpd_datapath (
     .table_address (table_address),
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata[511:448]),
-    .s5_code       (lane_code[111:98])
+    .s5_code       (lane_code[111:98]),
+    .saturation_clear (saturation_clear[7]),
+    .saturation    (saturation[7])
   );
 
   // stages 6 and 7

@@ -10,7 +10,9 @@ module dpd_lookup_lane (
   input  logic [7:0]  table_address,
   input  logic [63:0] table_wdata,
   output logic [63:0] table_rdata,
-  output logic [13:0] s5_code
+  input  logic        saturation_clear,
+  output logic [13:0] s5_code,
+  output logic        saturation
 );
 
   localparam logic [13:0] MIDSCALE = 14'h2000;
@@ -31,6 +33,7 @@ module dpd_lookup_lane (
   logic [17:0] sum;
   // verilator lint_on UNUSEDSIGNAL
   logic        overflow;
+  logic        saturated;
 
   // table port ownership
   // the stage 2 mute flag decides in every cycle, the same bit that the table access path samples
@@ -99,6 +102,20 @@ module dpd_lookup_lane (
       s5_code <= {14{~sum[17]}};
     end else begin
       s5_code <= {~sum[15], sum[14:2]};
+    end
+  end
+
+  // saturation flag
+  // a word that saturates in the cycle of a clear keeps the flag set
+  assign saturated = overflow & !s4_mute;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      saturation <= 1'b0;
+    end else if (saturated) begin
+      saturation <= 1'b1;
+    end else if (saturation_clear) begin
+      saturation <= 1'b0;
     end
   end
 

@@ -22,22 +22,25 @@ module dpd_registers (
   output logic        request_memory,
   output logic        request_result,
   output logic        request_control,
+  output logic        request_saturation,
 
   input  logic        armed,
   input  logic        capturing,
   input  logic        correlating,
   input  logic        capture_error,
   input  logic        snapshot_done,
+  input  logic [7:0]  saturation,
   output logic [11:0] delay
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h5044_0100;
+  localparam logic [31:0] IDENTIFICATION = 32'h5044_0200;
 
   logic        register_page;
   logic        is_id;
   logic        is_control;
   logic        is_delay;
   logic        is_status;
+  logic        is_saturation;
   logic        is_result;
   logic        is_table;
   logic        is_memory;
@@ -45,6 +48,7 @@ module dpd_registers (
   logic        core_memory;
   logic        core_result;
   logic        core_control;
+  logic        core_saturation;
   logic        core_access;
   logic        issue;
   logic        waiting;
@@ -58,6 +62,7 @@ module dpd_registers (
   assign is_control = register_page & (access_address[7:2] == 6'd1);
   assign is_delay = register_page & (access_address[7:2] == 6'd2);
   assign is_status = register_page & (access_address[7:2] == 6'd3);
+  assign is_saturation = register_page & (access_address[7:2] == 6'd4);
   assign is_result = (access_address[15:10] == 6'd0)
                    & ((access_address[9:8] == 2'b01) | ((access_address[9:8] == 2'b10) & (access_address[7:2] < 6'd6)));
   assign is_table = access_address[15:14] == 2'b01;
@@ -67,7 +72,8 @@ module dpd_registers (
   assign core_memory = is_memory & !access_write;
   assign core_result = is_result & !access_write;
   assign core_control = is_control & access_write;
-  assign core_access = core_table | core_memory | core_result | core_control;
+  assign core_saturation = is_saturation & access_write;
+  assign core_access = core_table | core_memory | core_result | core_control | core_saturation;
 
   // local read data
   always_comb begin
@@ -80,6 +86,9 @@ module dpd_registers (
     end
     if (is_status) begin
       local_rdata[4:0] = {snapshot_done, capture_error, correlating, capturing, armed};
+    end
+    if (is_saturation) begin
+      local_rdata[7:0] = saturation;
     end
   end
 
@@ -116,6 +125,7 @@ module dpd_registers (
       request_memory <= core_memory;
       request_result <= core_result;
       request_control <= core_control;
+      request_saturation <= core_saturation;
     end
   end
 

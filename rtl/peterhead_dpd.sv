@@ -65,6 +65,7 @@ module peterhead_dpd #(
   logic         request_memory;
   logic         request_result;
   logic         request_control;
+  logic         request_saturation;
 
   logic [79:0]  s2_index;
   logic         s2_valid;
@@ -90,6 +91,8 @@ module peterhead_dpd #(
   logic [127:0] memory_rdata;
   logic [6:0]   result_select;
   logic [23:0]  result_data;
+  logic [7:0]   saturation;
+  logic [7:0]   saturation_clear;
 
   // reset synchronizers
   dpd_reset_sync #(.ASYNC(1'b1)) u_core_reset_sync (
@@ -170,11 +173,13 @@ module peterhead_dpd #(
     .request_memory  (request_memory),
     .request_result  (request_result),
     .request_control (request_control),
+    .request_saturation (request_saturation),
     .armed           (armed),
     .capturing       (capturing),
     .correlating     (correlating),
     .capture_error   (capture_error),
     .snapshot_done   (snapshot_done),
+    .saturation      (saturation),
     .delay           (delay)
   );
 
@@ -189,6 +194,7 @@ module peterhead_dpd #(
     .request_memory  (request_memory),
     .request_result  (request_result),
     .request_control (request_control),
+    .request_saturation (request_saturation),
     .request_write   (access_write),
     .request_address (access_address[13:2]),
     .request_wdata   (access_wdata),
@@ -214,7 +220,8 @@ module peterhead_dpd #(
     .memory_address  (memory_address),
     .memory_rdata    (memory_rdata),
     .result_select   (result_select),
-    .result_data     (result_data)
+    .result_data     (result_data),
+    .saturation_clear (saturation_clear)
   );
 
   dpd_datapath u_datapath (
@@ -232,7 +239,9 @@ module peterhead_dpd #(
     .table_write   (table_write),
     .table_address (table_address),
     .table_wdata   (table_wdata),
-    .table_rdata   (table_rdata)
+    .table_rdata   (table_rdata),
+    .saturation_clear (saturation_clear),
+    .saturation    (saturation)
   );
 
   dpd_monitor #(.CORR_WIDTH(CORR_WIDTH)) u_monitor (

@@ -44,7 +44,7 @@ The ECO netlist then failed the equivalence check against the patched RTL.
 A simulation of both netlists on biased random register states traced the
 difference to the eight flags alone: the delta logic used the mute flop's
 inverted output with the wrong polarity, so muted words set the flags and
-unmuted ones did not. After the fix, eqcheck proved the ECO netlist equal in
+unmuted ones did not. After the fix, the equivalence check proved the ECO netlist equal in
 22 s.
 
 The sign-off command's design check failed on the bench::
@@ -209,7 +209,7 @@ Release run
   ``make release_1_0_sums`` found the routed DEF and all 13 views at the sums
   of the 1.0 release run;
 * the ECO rebuilt in 48 s with the same DEF (SHA-256 ``b879cfe5...``) and GDS
-  (``6de9094c...``) as the run of ``a9f335e``, and eqcheck proved its netlist
+  (``6de9094c...``) as the run of ``a9f335e``, and the equivalence check proved its netlist
   equal to the patched RTL;
 * ``signoff run signoff/peterhead_dpd_eco1.toml --release`` ended in
   SIGNOFF PASS, 30 checks, the recorded figures matched

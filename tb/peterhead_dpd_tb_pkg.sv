@@ -7,13 +7,14 @@ package peterhead_dpd_tb_pkg;
   localparam int ACC_MAX = 8388607;
   localparam int ACC_MIN = -8388608;
   localparam logic [13:0] MID_CODE = 14'd8192;
-  localparam logic [31:0] ID_VALUE = 32'h5044_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5044_0200;
 
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL = 16'h0004;
   localparam logic [15:0] ADDR_DELAY = 16'h0008;
   localparam logic [15:0] ADDR_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_SATURATION = 16'h0010;
   localparam logic [15:0] ADDR_RESULT = 16'h0100;
   localparam logic [15:0] ADDR_TABLE = 16'h4000;
   localparam logic [15:0] ADDR_INDEX = 16'h8000;
@@ -73,6 +74,13 @@ package peterhead_dpd_tb_pkg;
     if (shifted > 8191) shifted = 8191;
     if (shifted < -8192) shifted = -8192;
     return 14'(shifted + 8192);
+  endfunction
+
+  // the rounded sum lies outside the 14-bit range, whatever code the clamp gives
+  function automatic bit lookup_saturates(logic [15:0] sample, logic [15:0] correction);
+    int shifted;
+    shifted = (to_int16(sample) + to_int16(correction) + 2) >>> 2;
+    return shifted > 8191 || shifted < -8192;
   endfunction
 
   function automatic logic [319:0] map_cells(logic [13:0] codes [LANES]);
