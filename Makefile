@@ -13,7 +13,7 @@ LAYOUT_EQUIV_DIR := build/flow/equiv_layout
 # the routed layout that the sign-off steps read
 ROUTED_STAGE ?= route
 ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
-FLOORPLAN_DEF ?= $(FLOW_DIR)/scan_swap/$(TOP).def
+SPARES_DEF ?= $(FLOW_DIR)/spares/$(TOP).def
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -134,5 +134,5 @@ xcheck_routed: $(ROUTED_DIR)/$(TOP).odb
 
 routed_rules: $(ROUTED_DIR)/$(TOP).odb
 	python3 scripts/dac_order.py --check
-	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(ROUTED_DIR)/$(TOP).def
+	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def
 	python3 scripts/slvt_share.py $(ROUTED_DIR)/$(TOP).def

@@ -31,6 +31,16 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# spare flops free for the tree builder
+# The database refuses to connect a pin of a don't-touch cell, so the mark comes off the
+# spare flops while the trees are built and goes back on once they stand.
+set spare_flops [lmap inst [$block getInsts] {
+    expr {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+}]
+foreach flop $spare_flops {
+    $flop setDoNotTouch 0
+}
+
 # both trees
 # clk spans the die and aclk its western registers. The skew bound keeps the builder from
 # spending skew on timing, which would move the port registers off their mean arrival. Trunks
@@ -40,6 +50,10 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -max_skew 20 \
     -distance_between_buffers 60 \
     -max_slew 45
+
+foreach flop $spare_flops {
+    $flop setDoNotTouch 1
+}
 
 # srams on a leaf of their own
 proc driver_of {net} {

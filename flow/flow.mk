@@ -1,7 +1,7 @@
 # layout stages, floorplan to gds
 
 FLOW_DIR := build/flow
-LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn place scan_stitch detail_place cts route
+LAYOUT_STAGES := floorplan scan_swap pins tapcell pdn spares place scan_stitch detail_place cts route
 
 # platform and views
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -36,7 +36,8 @@ STAGE_INPUT_scan_swap := $(FLOW_DIR)/floorplan/$(TOP).odb
 STAGE_INPUT_pins := $(FLOW_DIR)/scan_swap/$(TOP).odb $(DAC_PIN_ORDER)
 STAGE_INPUT_tapcell := $(FLOW_DIR)/pins/$(TOP).odb
 STAGE_INPUT_pdn := $(FLOW_DIR)/tapcell/$(TOP).odb
-STAGE_INPUT_place := $(FLOW_DIR)/pdn/$(TOP).odb $(SDC_FILE)
+STAGE_INPUT_spares := $(FLOW_DIR)/pdn/$(TOP).odb
+STAGE_INPUT_place := $(FLOW_DIR)/spares/$(TOP).odb $(SDC_FILE)
 STAGE_INPUT_scan_stitch := $(FLOW_DIR)/place/$(TOP).odb
 STAGE_INPUT_detail_place := $(FLOW_DIR)/scan_stitch/$(TOP).odb $(SDC_FILE)
 STAGE_INPUT_cts := $(FLOW_DIR)/detail_place/$(TOP).odb $(SDC_FILE)
@@ -65,7 +66,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 # own checks of the placed design
 check_floorplan: $(FLOW_DIR)/detail_place/$(TOP).odb
 	python3 scripts/dac_order.py --check
-	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/scan_swap/$(TOP).def --placed $(FLOW_DIR)/detail_place/$(TOP).def
+	python3 scripts/check_floorplan.py --spares $(FLOW_DIR)/spares/$(TOP).def --placed $(FLOW_DIR)/detail_place/$(TOP).def
 	python3 scripts/slvt_share.py $(FLOW_DIR)/detail_place/$(TOP).def
 
 # picture of the placed design

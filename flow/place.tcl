@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage pdn
+read_stage spares
 read_constraints
 
 # signals on M2 to M7, M8 and M9 are power only

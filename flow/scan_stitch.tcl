@@ -42,6 +42,50 @@ proc clock_root {iterm} {
     return ""
 }
 
+# spare flops on the clock of the registers around them
+# Each takes the ungated clock that most of its eight nearest registers trace back to, so a
+# later ECO that uses it times against its neighbours. The spares are don't-touch, and the
+# database refuses to rewire them otherwise, so the mark is lifted for each connection.
+proc rewire {inst pin net} {
+    $inst setDoNotTouch 0
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch 1
+}
+
+set registers {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
+        lassign [$inst getLocation] x y
+        lappend registers [list $x $y [clock_root [$inst findITerm CLK]]]
+    }
+}
+set spare_clocks {}
+foreach flop $spare_flops {
+    lassign [$flop getLocation] x y
+    set nearest [lrange [lsort -real -index 0 [lmap register $registers {
+        lassign $register rx ry clock
+        list [expr {hypot($rx - $x, $ry - $y)}] $clock
+    }]] 0 7]
+    set votes {}
+    foreach entry $nearest {
+        dict incr votes [lindex $entry 1]
+    }
+    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    rewire $flop CLK [[$block findBTerm $clock] getNet]
+    dict incr spare_clocks $clock
+}
+puts "scan_stitch: [llength $spare_flops] spare flops clocked, $spare_clocks"
+
 # scan flops by clock
 set domains {}
 foreach inst [$block getInsts] {
@@ -145,7 +189,14 @@ foreach entry $chains {
     lassign $entry clock chain
     set previous [port_net "scan_in\[$index\]"]
     foreach flop $chain {
-        [$flop findITerm SI] connect $previous
+        if {[string match spare_* [$flop getName]]} {
+            rewire $flop SI $previous
+            if {[[$flop findITerm QN] getNet] eq "NULL"} {
+                rewire $flop QN [odb::dbNet_create $block [$flop getName]_scan]
+            }
+        } else {
+            [$flop findITerm SI] connect $previous
+        }
         set previous [[$flop findITerm QN] getNet]
     }
     set gate [odb::dbInst_create $block $and_master "scan_out_gate_$index"]
