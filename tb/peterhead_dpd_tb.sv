@@ -2492,6 +2492,15 @@ module peterhead_dpd_tb;
     idle_cycles(20);
     read_saturation(8'h00, "three muted words, later");
 
+    // mute edges
+    // a flag follows the mute of its own word, not that of the word before or after it
+    word_cycle = cycle + 6;
+    plan_word(word_cycle, saturating_word(8'h08), 8'h08);
+    plan_word(word_cycle + 1, saturating_word(8'hFF), 8'h00, 1'b1, 1'b1);
+    read_saturation_at(first_flag_read(word_cycle + 1), 8'h08, "lane 3 saturating just before a muted word of 0x7FFF");
+    write_register(ADDR_SATURATION, 32'h08, 4'hF, RESP_OKAY, "SATURATION");
+    read_saturation(8'h00, "after clearing lane 3");
+
     // words with duc_valid low
     word_cycle = next_aclk_edge(cycle + 6);
     plan_word(word_cycle, saturating_word(8'hFF), 8'h20, 1'b0);
