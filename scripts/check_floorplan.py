@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
-"""Hold the layout to the floorplan and scan targets of the specification.
+"""Hold the layout to the floorplan, spare and scan targets of the specification.
 
-    python3 scripts/check_floorplan.py --floorplan build/flow/scan_swap/peterhead_dpd.def \\
+    python3 scripts/check_floorplan.py --spares build/flow/spares/peterhead_dpd.def \\
         --placed build/flow/detail_place/peterhead_dpd.def
 
-The floorplan DEF (scan flops in, before taps) gives the utilization. The placed DEF,
-with its scan chains stitched, is checked for everything else, and the flow's scripts for
-their routing layers. Exits 1 on any failure, and on an input that cannot be read.
+The DEF written by the spare stage gives the utilization. The placed or routed DEF, with
+its scan chains stitched, is checked for everything else, and the flow's scripts for their
+routing layers. Exits 1 on any failure, and on an input that cannot be read.
 """
 import argparse
+import math
 import os
 import re
 import sys
@@ -18,9 +19,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import dac_order  # noqa: E402
 from def_reader import Design, attach_sizes, plain, read_lef_sizes  # noqa: E402
+from spare_list import CELLS, MASTER, SPARE, spare_cells  # noqa: E402
 
-TARGET_UTILIZATION = 48.0
-UTILIZATION_TOLERANCE = 1.0
+TARGET_UTILIZATION = 48.5
+UTILIZATION_TOLERANCE = 0.25
+SPARE_REACH_UM = 15.0
+TIE_LOAD_LIMIT = 16
+GRID_PITCH_UM = 17.0
 KEEP_OUT_UM = 2.0
 CHAIN_COUNT = 16
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
@@ -73,6 +78,8 @@ def check_utilization(design, sizes):
         if component.master.startswith("DFFHQN"):
             return [f"{component.name} is a {component.master}: the DEF is from before the scan flops"], ""
         cells += design.um(component.width) * design.um(component.height)
+    if not spare_cells(design):
+        return [f"no spare cells in {design.path}: the DEF is from before the spare stage"], ""
     utilization = 100 * cells / core_area
     summary = (f"{utilization:.2f} % ({cells:.1f} um2 of cells and macros in a core of "
                f"{design.um(core[2] - core[0]):.2f} x {design.um(core[3] - core[1]):.2f} um)")
@@ -385,11 +392,263 @@ def check_scan(design):
     return problems, summary
 
 
+def read_lef_directions(paths):
+    """Direction of every pin of every macro in the LEF files."""
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) > 1:
+                macro, pin = words[1], None
+                directions[macro] = {}
+            elif words[:1] == ["PIN"] and macro and len(words) > 1:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and macro and pin:
+                directions[macro][pin] = words[1]
+    return directions
+
+
+class Netlist:
+    def __init__(self, design, directions):
+        self.design = design
+        self.directions = directions
+        self.net_of = {}
+        self.driver = {}
+        for net, terms in design.nets.items():
+            for inst, pin in terms:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if pin in design.pins and design.pins[pin].direction == "INPUT":
+                        self.driver[net] = (inst, pin)
+                elif inst in design.components:
+                    if directions.get(design.components[inst].master, {}).get(pin) == "OUTPUT":
+                        self.driver[net] = (inst, pin)
+
+    def loads(self, inst, pin):
+        net = self.net_of.get((inst, pin))
+        return [term for term in self.design.nets.get(net, []) if term != (inst, pin)]
+
+    def source(self, net):
+        """Input port behind a net through buffers and inverters, the inversions, and the cell that ends the search."""
+        inversions = 0
+        for _ in range(64):
+            if net not in self.driver:
+                return None, inversions, "no driver"
+            inst, _ = self.driver[net]
+            if inst == "PIN":
+                return self.driver[net][1], inversions, None
+            master = self.design.components[inst].master
+            if not PASS_THROUGH.match(master):
+                return None, inversions, f"{inst} ({master})"
+            inversions += master.startswith("INV")
+            net = self.net_of.get((inst, "A"))
+        return None, inversions, "a loop"
+
+
+def complete_groups(design):
+    """Bounding box of every group that holds all its cells with the planned masters."""
+    boxes = {}
+    for group, cells in spare_cells(design).items():
+        if set(cells) != set(CELLS):
+            continue
+        if any(not MASTER.match(c.master) or MASTER.match(c.master).group(1) != CELLS[cell] for cell, c in cells.items()):
+            continue
+        corners = [c.box() for c in cells.values()]
+        boxes[group] = (min(b[0] for b in corners), min(b[1] for b in corners),
+                        max(b[2] for b in corners), max(b[3] for b in corners))
+    return boxes
+
+
+def group_kinds(design, boxes):
+    """Lane channel, south strip or grid, from where each group stands."""
+    tables = {lane_of(n): r.box() for n, r in macros(design).items() if lane_of(n) is not None}
+    channels = [(tables[2 * p][2], tables[2 * p + 1][0]) for p in range(4) if 2 * p in tables and 2 * p + 1 in tables]
+    band_bottom = min((t[1] for t in tables.values()), default=design.die[3]) - round(KEEP_OUT_UM * design.dbu)
+    kinds = {}
+    for group, box in boxes.items():
+        centre = (box[0] + box[2]) / 2
+        if box[1] >= band_bottom and any(low <= centre <= high for low, high in channels):
+            kinds[group] = "lane channel"
+
+    # the strip is the lowest row of groups, and the grid starts a pitch above it
+    others = [group for group in boxes if group not in kinds]
+    if others:
+        lowest = min(boxes[group][1] for group in others)
+        for group in others:
+            near = boxes[group][1] < lowest + GRID_PITCH_UM * design.dbu / 2
+            kinds[group] = "south strip" if near else "grid"
+    return kinds
+
+
+def check_spare_groups(design):
+    groups = spare_cells(design)
+    if not groups:
+        return ["no spare cells"], ""
+    problems = []
+    for name in design.components:
+        match = SPARE.match(name)
+        if name.startswith("spare_") and not (match and match.group(4) in CELLS):
+            problems.append(f"{name} does not follow spare_x<X>y<Y>_<cell>")
+    thresholds = Counter(MASTER.match(c.master).group(2) for c in design.components.values()
+                         if MASTER.match(c.master) and not c.name.startswith("spare_") and not PHYSICAL.match(c.master))
+    common = thresholds.most_common(1)[0][0] if thresholds else "?"
+    area = 0.0
+    count = 0
+    for group, cells in sorted(groups.items()):
+        missing = sorted(set(CELLS) - set(cells))
+        if missing:
+            problems.append(f"group {group} lacks {' '.join(missing)}")
+        group_thresholds = set()
+        for cell, component in cells.items():
+            match = MASTER.match(component.master)
+            if cell in CELLS and (not match or match.group(1) != CELLS[cell]):
+                problems.append(f"{component.name} is a {component.master}, expected {CELLS[cell]}")
+            group_thresholds.add(match.group(2) if match else "?")
+            area += design.um(component.width) * design.um(component.height)
+            count += 1
+        if group_thresholds != {common}:
+            problems.append(f"group {group} has thresholds {sorted(group_thresholds)}, expected {common} alone")
+        corner = (min(c.x for c in cells.values()) // design.dbu, min(c.y for c in cells.values()) // design.dbu)
+        if f"x{corner[0]}y{corner[1]}" != group:
+            problems.append(f"group {group} has its lower-left corner at x{corner[0]}y{corner[1]}")
+    kinds = Counter(group_kinds(design, complete_groups(design)).values())
+    spread = ", ".join(f"{kinds[kind]} {kind}" for kind in ("lane channel", "south strip", "grid"))
+    summary = (f"{len(groups)} groups ({spread}), {count} cells, {area:.1f} um2, "
+               f"all complete, threshold {common} as most cells")
+    return problems, summary
+
+
+def check_spare_ties(design, netlist):
+    groups = spare_cells(design)
+    if not groups:
+        return ["no spare cells"], ""
+    problems = []
+    tied = 0
+    most = 0
+    for group, cells in sorted(groups.items()):
+        ties = {cells[tie].name for tie in ("tie0", "tie1") if tie in cells}
+        for cell, component in sorted(cells.items()):
+            if component.master not in netlist.directions:
+                problems.append(f"{component.name}: no LEF pins for {component.master}")
+                continue
+            if cell.startswith("tie"):
+                loads = netlist.loads(component.name, "L")
+                most = max(most, len(loads))
+                if len(loads) > TIE_LOAD_LIMIT:
+                    problems.append(f"{component.name} drives {len(loads)} pins, over {TIE_LOAD_LIMIT}")
+                strangers = [f"{inst} {pin}" for inst, pin in loads if not inst.startswith(f"spare_{group}_")]
+                if strangers:
+                    problems.append(f"{component.name} drives {strangers[0]} outside its group")
+                continue
+            for pin, direction in sorted(netlist.directions[component.master].items()):
+                if direction != "INPUT" or pin in ("SE", "SI", "CLK"):
+                    continue
+                net = netlist.net_of.get((component.name, pin))
+                inst, output = netlist.driver.get(net, (None, None))
+                if inst not in ties or output != "L":
+                    where = f"on {net}, driven by {inst} {output}" if net else "open"
+                    problems.append(f"{component.name} {pin} is {where}, not on a tie of its group")
+                else:
+                    tied += 1
+    return problems, f"{tied} pins on ties of their own group, at most {most} pins a tie"
+
+
+def check_spare_flops(design, netlist):
+    flops = [c for cells in spare_cells(design).values() for cell, c in cells.items() if cell.startswith("flop")]
+    if not flops:
+        return ["no spare flops"], ""
+    problems = []
+    clocks = Counter()
+    for flop in sorted(flops, key=lambda c: c.name):
+        port, inversions, stop = netlist.source(netlist.net_of.get((flop.name, "SE")))
+        if port != "scan_en" or inversions % 2:
+            problems.append(f"{flop.name} SE is not on scan_en or its buffer tree (stops at {stop or port})")
+        if netlist.net_of.get((flop.name, "SI")) not in netlist.driver:
+            problems.append(f"{flop.name} SI is not connected")
+        port, inversions, stop = netlist.source(netlist.net_of.get((flop.name, "CLK")))
+        if port not in CLOCK_PORTS or inversions % 2:
+            problems.append(f"{flop.name} CLK is not on the ungated clk or aclk (stops at {stop or port})")
+        clocks[port] += 1
+    return problems, (f"{len(flops)} flops, SE on scan_en, SI connected, CLK from "
+                      + " and ".join(f"{port} ({clocks[port]})" for port in CLOCK_PORTS if clocks[port]))
+
+
+def scan_hop(design, inst, pin):
+    if inst == "PIN":
+        return pin.startswith("scan_out")
+    if pin == "SI":
+        return True
+    return pin == "A" and (inst.startswith("scan_out_gate_") or PASS_THROUGH.match(design.components[inst].master))
+
+
+def check_spare_outputs(design, netlist):
+    spares = [(cell, c) for cells in spare_cells(design).values() for cell, c in cells.items()]
+    if not spares:
+        return ["no spare cells"], ""
+    problems = []
+    hops = 0
+    for cell, component in sorted(spares, key=lambda item: item[1].name):
+        for pin, direction in sorted(netlist.directions.get(component.master, {}).items()):
+            if direction != "OUTPUT" or cell.startswith("tie"):
+                continue
+            loads = netlist.loads(component.name, pin)
+            if pin == "QN":
+                hops += bool(loads)
+                loads = [(inst, name) for inst, name in loads if not scan_hop(design, inst, name)]
+            if loads:
+                problems.append(f"{component.name} {pin} drives {len(loads)} pins, such as {' '.join(loads[0])}")
+    return problems, f"outputs open apart from {hops} scan hops from QN"
+
+
+def check_spare_status(design):
+    spares = [c for cells in spare_cells(design).values() for c in cells.values()]
+    if not spares:
+        return ["no spare cells"], ""
+    routed = any(design.net_layers.values())
+    allowed = ("FIXED", "PLACED") if routed else ("FIXED",)
+    problems = [f"{c.name} is {c.status}" for c in sorted(spares, key=lambda c: c.name) if c.status not in allowed]
+    statuses = Counter(c.status for c in spares)
+    summary = ", ".join(f"{count} {status}" for status, count in sorted(statuses.items()))
+    return problems, summary + (" in a routed DEF" if routed else "")
+
+
+def check_spare_reach(design):
+    boxes = complete_groups(design)
+    if not boxes:
+        return ["no complete spare group"], ""
+    centres = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2, group) for group, b in boxes.items()]
+    worst = None
+    beyond = 0
+    limit = (SPARE_REACH_UM * design.dbu) ** 2
+    for component in design.components.values():
+        master = component.master
+        if (component.name.startswith("spare_") or PHYSICAL.match(master) or master.startswith("fakeram_")
+                or component.status == "UNPLACED"):
+            continue
+        box = component.box()
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance, group = min(((x - cx) ** 2 + (y - cy) ** 2, group) for cx, cy, group in centres)
+        beyond += distance > limit
+        if worst is None or distance > worst[0]:
+            worst = (distance, component.name, x, y, group)
+    if worst is None:
+        return ["no placed standard cells"], ""
+    distance, name, x, y, group = worst
+    distance = design.um(math.sqrt(distance))
+    summary = (f"worst {distance:.2f} um, from {name} at ({design.um(x):.2f}, {design.um(y):.2f}) um "
+               f"to group {group}")
+    if beyond:
+        cells = "1 cell" if beyond == 1 else f"{beyond} cells"
+        return [f"{cells} farther than {SPARE_REACH_UM} um from a complete group, {summary}"], summary
+    return [], summary
+
+
 def main():
     root = Path(__file__).resolve().parent.parent
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--floorplan", required=True, help="DEF with the scan flops, before taps")
-    parser.add_argument("--placed", required=True, help="placed DEF with the chains stitched")
+    parser.add_argument("--spares", required=True, help="DEF written by the spare stage")
+    parser.add_argument("--placed", required=True, help="placed or routed DEF with the chains stitched")
     parser.add_argument("--flow", default=str(root / "flow"))
     parser.add_argument("--spec", default=str(root / "doc" / "specification.rst"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -397,8 +656,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        sizes = read_lef_sizes(sorted(Path(args.lef_dir).glob("*.lef")))
-        floorplan = Design(args.floorplan)
+        lefs = sorted(Path(args.lef_dir).glob("*.lef"))
+        sizes = read_lef_sizes(lefs)
+        directions = read_lef_directions(lefs)
+        floorplan = Design(args.spares)
         placed = Design(args.placed)
         attach_sizes(floorplan, sizes)
         attach_sizes(placed, sizes)
@@ -408,15 +669,22 @@ def main():
     if not Path(args.spec).is_file():
         print(f"FAIL cannot read {args.spec}")
         return 1
+    netlist = Netlist(placed, directions)
 
     report = Report()
     report.check("outline", *check_outline(placed))
-    report.check("utilization at floorplan", *check_utilization(floorplan, sizes))
+    report.check("utilization after the spare stage", *check_utilization(floorplan, sizes))
     report.check("macro keep-outs", *check_keep_outs(placed))
     report.check("macro places and orientation", *check_macros(placed, sizes, args.lef_dir))
     report.check("pin sides and order", *check_pins(placed, Path(args.spec)))
     report.check("routing layers", *check_layers(placed, args.flow))
     report.check("scan chains", *check_scan(placed))
+    report.check("spare groups", *check_spare_groups(placed))
+    report.check("spare ties", *check_spare_ties(placed, netlist))
+    report.check("spare flops", *check_spare_flops(placed, netlist))
+    report.check("spare outputs", *check_spare_outputs(placed, netlist))
+    report.check("spare placement status", *check_spare_status(placed))
+    report.check("distance to a complete spare group", *check_spare_reach(placed))
     return 1 if report.failed else 0
 
 
