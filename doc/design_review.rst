@@ -127,12 +127,13 @@ testbench) or the flow step that covers each case.
      - ``reset_core``: ``dac_cell`` checked during and after the reset, and
        the first index after it
 
-Release 1.1
------------
+Release 1.1 ECO
+---------------
 
 The plan for the saturation flags of release 1.1, made as an ECO on the routed
 release 1.0 database, was read the same way, against the requirements, the
-plan and the released design. The plan carries each fix.
+plan and the released design. The plan carries each fix. The ECO and the
+checks named below build from the release 1.1 commit (``ff2c171``).
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +184,78 @@ plan and the released design. The plan carries each fix.
      - Slew and capacitance of the new nets are repaired before setup and
        hold, and the repeaters count in the bound on added cells.
      - the electrical check of the ECO's sign-off
+
+Release 2.0
+-----------
+
+Release 2.0 takes the saturation flags into the RTL, adds spare cells for
+metal-only ECOs and lays the block out again in the outline, pins, pin order
+and macro placement of release 1.0. Its plan was read the same way, against
+the requirements, the whole plan and the released design. Each fix is in the
+specification or in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare cells were to be marked don't-touch before placement. Scan
+       stitching then connects the scan input of each spare flop, and the
+       database refuses to connect a pin of a don't-touch cell, so the stage
+       stops. Clock tree synthesis and a later metal ECO meet the same
+       refusal, and supplies connected after the mark leave about 900 cells
+       unpowered.
+     - high
+     - The supplies of the spare cells are connected in the spare stage,
+       before the mark is set. Scan stitching, clock tree synthesis and a
+       metal ECO lift the mark on the cells that they wire and set it again.
+     - the flow through routing with the spare cells, the ``grid`` and ``lvs``
+       checks of the sign-off command, and ``make scan_shift_routed`` through
+       every chain
+   * - S2
+     - The groups were to sit on one grid over the whole core. A lane channel
+       holds 9.4 um of rows every 46.8 um, and a group of 7.2 um fits in it
+       only within a window of 2 um. The four windows fall at different phases
+       of any 17 um grid, so at most one channel gets a group, and a stage 2
+       register at the top of another channel is about 37 um from a complete
+       group.
+     - medium
+     - Each lane channel gets a column of three groups placed by region, and
+       the south strip a row of groups. The grid covers only the other
+       standard-cell rows, outside the macro keep-outs.
+     - the worst distance from a standard cell to a complete spare group,
+       measured by the floorplan check
+   * - S3
+     - The RTL of release 1.0 is locked, so folding the flags into the RTL
+       fails the lock check in CI on every landing.
+     - medium
+     - The lock on the 1.0 RTL is lifted for release 2.0, and the 2.0 RTL is
+       locked at its release.
+     - the ``lock`` check of the sign-off command in CI
+   * - S4
+     - The DRC deck checks 65 of the 325 windows of 10 um in one run. Over
+       four runs a given window is missed with a probability of 0.8 to the
+       fourth, about 0.41, so about 130 windows, with their new tie and spare
+       wiring, go unchecked. The draw favours windows with more signal wire,
+       so the sparse windows over the macros are the most likely to stay out.
+     - low
+     - Before the release the ``drc`` check is run under at least eight seeds,
+       each with its own output folder.
+     - the ``drc`` check under eight or more seeds, and the release notes,
+       which give the markers and the windows that the draws covered together
+   * - S5
+     - A group takes about 1.94 um2, so 64 groups add 0.44 points of
+       utilization and the flags 0.04, for about 48.5% and not the 48.7% first
+       planned. The floorplan check read the DEF written after scan
+       replacement, before any spare stage, and would still have printed
+       48.0%.
+     - low
+     - The specification derives the rise from the cell areas of a group, and
+       the floorplan check reads the DEF written by the spare stage.
+     - the utilization that the floorplan check reads from the DEF of the
+       spare stage

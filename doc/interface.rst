@@ -150,7 +150,7 @@ Address map
      - ``STATUS``
      - read only
    * - 0x0010
-     - ``SATURATION`` (from release 1.1)
+     - ``SATURATION``
      - read; writing 1 clears a bit
    * - 0x0014 to 0x00FF
      - reserved, reads as zero
@@ -189,9 +189,8 @@ Registers
    * - ``ID``
      - 31:0
      - ``ID``
-     - 0x50440110
-     - block identification, 0x5044 and the release (0x0110 for release
-       1.1, 0x0100 for release 1.0)
+     - 0x50440200
+     - block identification, 0x5044 and the release
    * - ``CONTROL``
      - 0
      - ``ARM``
@@ -252,16 +251,33 @@ answered by the slave alone. Its ``s_axi_rvalid`` rises at the ``aclk`` edge
 after the address handshake, and the data is the register's value just
 before that edge. Every other access waits for the core.
 
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` holds 0x5044 in bits 31 to 16 and the release in bits 15 to 0, so
+each release reads its own value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+   * - 1.0
+     - 0x50440100
+   * - 1.1
+     - 0x50440110
+   * - 2.0
+     - 0x50440200
+
 Saturation flags
 ~~~~~~~~~~~~~~~~
 
-``SATURATION`` was added in release 1.1. Bit *p* is set when lane *p*'s
-rounded sum *u* lies outside the 14-bit range −8,192 to 8,191, so that its
-code is clamped to 0 or 16,383 (see *Correction lookup* in the
-specification), in a word that is not muted. A word taken with ``duc_valid``
-low has eight zero samples and sets a flag when its correction alone
-saturates. A muted word never sets a flag. A set bit stays set until firmware
-clears it or the core is reset.
+Bit *p* of ``SATURATION`` is set when lane *p*'s rounded sum *u* lies outside
+the 14-bit range −8,192 to 8,191, so that its code is clamped to 0 or 16,383
+(see *Correction lookup* in the specification), in a word that is not muted. A
+word taken with ``duc_valid`` low has eight zero samples and sets a flag when
+its correction alone saturates. A muted word never sets a flag. A set bit
+stays set until firmware clears it or the core is reset.
 
 The word that the input register takes at ``clk`` edge *n* sets its flag at
 edge *n* + 4, together with its stage 5 code. A read returns the flag when

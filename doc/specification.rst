@@ -102,7 +102,7 @@ What a reset does
    * - Correlator results
      - cleared to zero
      - unchanged
-   * - Saturation flags (release 1.1)
+   * - Saturation flags
      - cleared
      - unchanged
    * - Table and capture SRAM contents
@@ -215,20 +215,21 @@ This rounds half up. Examples: *s* = *c* = 0x7FFF gives 16,383, and
 Saturation flags
 ~~~~~~~~~~~~~~~~
 
-Release 1.1 adds one sticky flag per phase, read in ``SATURATION``. The flag
-of lane *p* is set when *u* lies outside −8,192 to 8,191 in step 3 above, in a
-word that is not muted. A word with ``duc_valid`` low counts like any other,
-so its correction alone can set the flag (*c* of 32,766 or more). The flag sits
-in the lane beside stage 5 and loads with the stage 5 code, at the fourth
-``clk`` edge after the input register takes the word.
+Each phase has a sticky flag, read in ``SATURATION``. The flag of lane *p* is
+set when *u* lies outside −8,192 to 8,191 in step 3 above, in a word that is
+not muted. A word with ``duc_valid`` low counts like any other, so its
+correction alone can set the flag (*c* of 32,766 or more). The flag sits in
+the lane beside stage 5 and loads with the stage 5 code, at the fourth ``clk``
+edge after the input register takes the word.
 
 A read samples the flags in the ``aclk`` domain, at the ``aclk`` edge at which
 ``s_axi_rvalid`` rises. That edge falls on every other ``clk`` edge, so a flag
 is first returned by a read 5 or 6 core cycles after its word was taken, by
-the phase of ``aclk``: 5 when the fifth edge after the word is an ``aclk``
-edge, 6 when the word was taken at an ``aclk`` edge, since the fourth edge is
-then an ``aclk`` edge too and still samples the old value. The path from the
-flags to the read data is a single-cycle path between the clocks.
+the phase of ``aclk``. It is 5 when the fifth edge after the word is an
+``aclk`` edge. It is 6 when the word was taken at an ``aclk`` edge, because
+the fourth edge is then an ``aclk`` edge too and still samples the old value.
+The path from the flags to the read data is a single-cycle path between the
+clocks.
 
 Firmware clears a flag by writing 1 to its bit. The write is a core request
 like a ``CONTROL`` write, so the flags clear at the ``clk`` edge at which the
@@ -563,6 +564,86 @@ core width and states it.
 
 Signals use M1 to M7. M8 and M9 carry power only.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in metal alone. They carry no function
+until an ECO connects them: every logic input and each flop's D pin is tied
+low, and only the flops' scan outputs drive anything. A group holds the cells
+below, in RVT, the threshold that most cells of the netlist use, so that an
+ECO does not shift the leakage mix. The buffer serves as a repeater where an
+ECO's wire is long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width (um)
+   * - SDFHx1
+     - 2
+     - 1.350
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 0.324
+   * - INVx2
+     - 2
+     - 0.216
+   * - AOI22x1, OAI22x1
+     - 1 each
+     - 0.540
+   * - AO22x1
+     - 1
+     - 0.486
+   * - XOR2x1
+     - 1
+     - 0.648
+   * - BUFx4
+     - 1
+     - 0.378
+   * - TIELOx1
+     - 2
+     - 0.162
+
+A group ties 27 pins (25 logic inputs and two D pins). Neither the Liberty
+nor the SDC bounds fanout, so a tie cell drives at most 16 pins, and each
+group has two (14 and 13 pins). The 15 cells stand side by side in one row,
+7.344 um long and 1.983 um2.
+
+The groups are placed by region. Each lane channel is 9.34 um of rows
+repeating every 46.8 um, which no common grid can serve, so each channel gets
+a column of three groups at the middles of thirds of its 44.0 um height. The
+south strip gets a row of 14 groups on its eighth row, above the output
+registers, one in each column of 17.09 um (the core width divided into 14).
+A grid on the same columns covers the other rows. Its six rows divide the
+115.4 um above the strip's groups into steps of 17.76 um, with half a step
+left at the top. Of its 84 points, 52 lie outside the macro keep-outs and the
+lane channels and get a group. That makes 78 groups, 1,170 cells and 154.7 um2,
+2.8% of the standard-cell area. The saturation flags add 21.5 um2 (0.08
+points) and the spares 0.55 points, so utilization rises from 47.99% in
+release 1.0 to 48.61%, measured on the DEF written by the spare stage.
+
+On the open grid no cell is farther than half the diagonal of a grid step from
+a group's centre (12.3 um), and in a lane channel no farther than 8.7 um.
+Near the macro keep-outs a grid point may fall inside the keep-out, and the
+worst distance grows. The floorplan check holds every standard cell within
+15 um of the centre of a complete group.
+
+The spare stage runs after the power grid and before global placement, so
+that the placer and its density map see the groups. It places them fixed,
+joins their supplies and marks every spare don't-touch, which keeps repair
+and resizing off them. Each spare flop is clocked from the ungated clock
+(``clk``, or ``aclk`` in the register block) that most of its eight nearest
+registers use, and is stitched into the chain that passes nearest, like every
+other flop. The database refuses to connect a pin of a don't-touch cell, so
+scan stitching and clock tree synthesis lift the mark on the flops that they
+wire and set it again, and a metal ECO does the same. An ECO that uses a spare
+flop changes only its D and Q nets, so the clock tree, its skew and the scan
+chains stay as they are. Instances are named ``spare_<group>_<cell>``, where
+the group is ``x<X>y<Y>`` from its lower-left corner in whole micrometres, so
+that an ECO finds the nearest group by query. The integration notes list every
+spare with its place.
+
 Clock tree
 ----------
 
@@ -692,89 +773,3 @@ exceeds its margin several times, and none of the ten worst hold paths at FF
 in either mode passes through an SRAM, so the flow's hold repair keeps its
 uniform margin and takes no SRAM target. The hold path report of every
 routed layout gives these figures again.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 adds the saturation flags as an ECO on the routed database of
-release 1.0. The RTL, testbench, model and layout scripts of release 1.0 stay
-as they are, and ``make`` still rebuilds the 1.0 database and views with the
-sums of its release run. The changes to the RTL, the testbench, the reset check
-and the model are patches in ``eco/``, which ``make`` applies to a copy in
-``build/eco/src``.
-
-Logic
-~~~~~
-
-The patched RTL has 9 more registers (the eight flags and the request flag of
-``SATURATION`` writes) and a new next state for 15 registers of release 1.0:
-the request toggle, ``waiting``, the slave's ``busy``, ``s_axi_bvalid`` and
-write error, read data bits 7 to 0, and the core's acknowledge and response
-error. No tool computes a functional patch, so the change is written as logic
-whose inputs are nets of the 1.0 netlist and whose outputs are the new next
-states (``eco/saturation_logic.sv``). Its inputs are register outputs, the old
-next-state nets of the changed registers, and terms that release 1.0 already
-computes: each lane's overflow term, copies of both synchronized resets, and
-the core's request start at the enable of the request clock gate. Every old
-cell keeps its function and its loads, so no 1.0 cell becomes dead or is
-removed.
-
-Two outputs need a term that the 1.0 netlist has only inside other logic. A
-``SATURATION`` write completes in the core, so the core's acknowledge gains a
-toggle, and while the core takes a request the old acknowledge toggles exactly
-when the old finish term is high. The XOR of the old next state with the
-register's value recovers that term, and the response error is cleared in the
-cycle of a ``SATURATION`` write only where it was low.
-
-The overflow terms and the reset copies carry no name. The script
-``scripts/eco_taps.py`` finds them by simulating the 1.0 netlist on
-2,048 random register states and taking, in each lane, the one net that
-matches the term on every sample. Synthesis maps the logic to 66 cells with
-the libraries and barred cells of release 1.0. The ECO netlist is then proved
-equal to the synthesized patched RTL, by the equivalence check of the flow and
-by the sign-off command, so a wrong match or a wrong term fails there.
-
-Layout
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - What is done
-   * - flops
-     - each flag beside the driver of its lane's overflow term, on the clock
-       net of the lane's stage 5 registers; the request flag beside the other
-       request flags on ``aclk``
-   * - logic cells
-     - at the mean of the cells that each connects to, a net of the 1.0 layout
-       counting at its driver, then moved 20 times to the mean of its
-       neighbours
-   * - legal sites
-     - fill and decaps taken out within 3 um and 4 rows of each new cell, the
-       new cells legalized with every other cell locked, and every removed
-       fill or decap cell that no new cell overlaps put back under its name
-   * - scan
-     - each flop goes just ahead of a flop on its own clock net, where the
-       chain lengthens least, and takes that flop's scan enable
-   * - repair
-     - slew and capacitance, then setup with 10 ps of margin, then hold with
-       the 1.0 margin of 10 ps, on the global routes, with every 1.0 cell and
-       net held, so that only new nets are buffered and new cells sized
-   * - route
-     - every net whose pins changed loses its wires, then an incremental
-       global route and a detailed route
-   * - timing
-     - every endpoint at SS and FF in both modes, by the sign-off command; a
-       failing endpoint, new or not, would be repaired by a further round
-
-The clear of a flag runs from the core's request start, which arrives late in
-the cycle, across the die to the lane, and the first trial missed setup there
-by 28.7 ps until the setup repair buffered the new nets. Lane 7's flag reaches
-the register block over about 180 um, and the slew repair comes first so that
-hold repair sees real slews.
-
-The plan counted 40 to 60 cells before repeaters. The mapped logic has 66
-cells and the 9 flops, because the registers' inverted outputs need
-inverters, the address decode takes 14 register bits and the logic keeps every
-old next-state net. With repeaters and hold buffers 84 cells are added.
