@@ -9,6 +9,9 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
+# spare groups highlighted
+select -type Inst -name spare_* -highlight 0
+
 # the image needs its area when no window has been drawn
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
