@@ -40,8 +40,9 @@ between the edges at the two ports adds to the paths between the clocks. When
 the edge at ``aclk`` comes later than the edge at ``clk``, the paths from
 ``clk`` to ``aclk`` lose hold slack and the paths from ``aclk`` to ``clk`` lose
 setup slack by the skew. When it comes earlier, the other two checks lose it.
-The worst slacks of these paths on the layout of commit ``15b0f5b``, with the
-uncertainty already taken off, are below. ``make handoff`` writes them to
+The worst slacks of these paths in the first sign-off run of release 2.0, on
+the layout built by the flow of commit ``babab16``, are below with the
+uncertainty already taken off. ``make handoff`` writes them to
 ``build/handoff/clock_insertion.txt`` with the insertion delays.
 
 .. list-table::
@@ -53,40 +54,40 @@ uncertainty already taken off, are below. ``make handoff`` writes them to
      - ``aclk`` to ``clk``, setup and hold (ps)
    * - functional
      - SS
-     - 186.3, 49.8
-     - 182.9, 94.4
+     - 175.4, 67.1
+     - 168.6, 99.0
    * - functional
      - TT
-     - 250.0, 30.3
-     - 387.9, 57.6
+     - 237.4, 44.6
+     - 368.6, 60.5
    * - functional
      - FF
-     - 287.1, 21.1
-     - 502.7, 36.3
+     - 273.9, 30.8
+     - 478.2, 37.4
    * - scan shift
      - SS
-     - 2610.7, 49.8
-     - 2726.9, 43.2
+     - 2650.9, 67.1
+     - 2723.6, 46.6
    * - scan shift
      - TT
-     - 2709.8, 30.3
-     - 2799.8, 27.0
+     - 2751.7, 44.6
+     - 2809.7, 29.1
    * - scan shift
      - FF
-     - 2761.5, 21.1
-     - 2842.5, 12.2
+     - 2797.7, 30.8
+     - 2853.6, 13.9
 
-The edge at ``aclk`` may therefore lag the edge at ``clk`` by at most 21.1 ps,
-and lead it by at most 36.3 ps in functional mode and 12.2 ps in scan shift.
+The edge at ``aclk`` may therefore lag the edge at ``clk`` by at most 30.8 ps,
+and lead it by at most 37.4 ps in functional mode and 13.9 ps in scan shift.
 Hold at FF sets all three bounds.
 
 The insertion delays from the clock ports to the registers below were
-measured on the layout of commit ``15b0f5b`` with its extracted wires. The
-delay of a register is the midpoint of the early and the late arrival of the
-rising edge under the 5 % derates, which is how the port budgets count it.
+measured in the same run with its extracted wires. The delay of a register
+is the midpoint of the early and the late arrival of the rising edge under the
+5 % derates, which is how the port budgets count it.
 It counts from the input of the driving cell that the constraints put in
 front of every input port, clocks included (``BUFx2_ASAP7_75t_L``), which adds
-12.3 to 15.4 ps ahead of the ``clk`` pin at SS and 7.8 to 9.1 ps ahead of the
+11.9 to 15.0 ps ahead of the ``clk`` pin at SS and 8.0 to 9.3 ps ahead of the
 ``aclk`` pin. SRAMs and clock gates are left out. The registers of a port
 group are those that its ports reach, or are reached from, by a timed path.
 ``make handoff`` writes the figures of the current layout to
@@ -103,64 +104,64 @@ group are those that its ports reach, or are reached from, by a timed path.
      - FF (ps)
    * - ``clk``
      - all
-     - 6152
-     - 253.9, 270.1, 276.6
-     - 190.1, 200.0, 205.2
-     - 151.6, 160.2, 164.6
+     - 6313
+     - 260.3, 271.4, 283.3
+     - 192.6, 201.4, 210.9
+     - 153.4, 161.3, 169.3
    * - ``clk``
      - ``duc_data``, ``duc_valid``
      - 129
-     - 253.9, 259.1, 273.1
-     - 190.4, 192.9, 202.5
-     - 152.0, 155.2, 162.7
+     - 267.1, 273.5, 283.3
+     - 197.3, 202.4, 210.9
+     - 156.8, 161.4, 169.3
    * - ``clk``
      - ``obs_data``, ``obs_valid``, ``mute``
      - 130
-     - 272.1, 273.4, 275.3
-     - 200.9, 202.3, 204.3
-     - 160.1, 161.8, 163.5
+     - 271.7, 274.2, 283.0
+     - 201.2, 203.4, 210.6
+     - 160.8, 162.9, 169.0
    * - ``clk``
      - ``dac_cell``
      - 320
-     - 266.5, 270.3, 275.2
-     - 197.6, 200.5, 203.3
-     - 157.2, 160.6, 164.6
+     - 260.3, 268.1, 273.0
+     - 192.6, 198.8, 203.8
+     - 153.4, 158.8, 164.0
    * - ``clk``
      - ``scan_in``
      - 15
-     - 259.8, 270.0, 275.3
-     - 193.4, 200.1, 202.0
-     - 155.4, 160.5, 162.6
+     - 267.4, 271.5, 274.3
+     - 196.7, 201.4, 203.4
+     - 155.9, 161.3, 163.6
    * - ``clk``
      - ``scan_out`` (scan shift)
      - 15
-     - 259.5, 270.0, 276.0
-     - 193.4, 200.1, 202.7
-     - 155.5, 160.5, 163.2
+     - 266.8, 271.1, 274.1
+     - 198.2, 201.4, 203.4
+     - 158.6, 161.4, 163.6
    * - ``aclk``
      - all
-     - 113
-     - 270.8, 272.3, 273.4
-     - 199.4, 200.7, 201.8
-     - 157.1, 158.3, 159.6
+     - 117
+     - 264.8, 265.7, 266.8
+     - 194.9, 196.0, 196.9
+     - 153.7, 155.0, 155.8
    * - ``aclk``
      - AXI4-Lite inputs
      - 54
-     - 271.1, 272.5, 273.4
-     - 199.7, 200.8, 201.8
-     - 157.4, 158.5, 159.6
+     - 265.2, 265.8, 266.8
+     - 195.4, 196.1, 196.9
+     - 154.2, 155.0, 155.8
    * - ``aclk``
      - AXI4-Lite outputs
      - 38
-     - 270.8, 272.1, 273.4
-     - 199.4, 200.5, 201.8
-     - 157.1, 158.1, 159.6
+     - 264.8, 265.9, 266.7
+     - 194.9, 196.1, 196.8
+     - 153.7, 155.0, 155.6
    * - ``aclk``
      - ``scan_in``, ``scan_out`` (scan shift)
      - 1, 1
-     - 272.0, 271.0
-     - 200.4, 199.6
-     - 158.1, 157.3
+     - 265.0, 264.8
+     - 195.4, 194.9
+     - 154.5, 153.7
 
 One of the 16 scan chains runs on ``aclk``. ``scan_out`` is held low in
 functional mode, so its registers count only in scan shift.
@@ -261,8 +262,8 @@ insertion delay of a reference register at an input, and the external delay
 less it at an output. The reference register is the register nearest the
 clock's mean arrival. OpenSTA counts a budget against a reference register
 from its late arrival for a maximum delay and from its early arrival for a
-minimum delay, and the files take the same figures. On the layout of commit
-``15b0f5b`` they are:
+minimum delay, and the files take the same figures. In the first sign-off run
+of release 2.0 they are:
 
 .. list-table::
    :header-rows: 1
@@ -271,21 +272,21 @@ minimum delay, and the files take the same figures. On the layout of commit
      - ``clk``, late and early (ps)
      - ``aclk``, late and early (ps)
    * - SS
-     - 293.0, 247.2
-     - 289.9, 254.8
+     - 294.0, 248.8
+     - 283.1, 248.4
    * - TT
-     - 216.3, 183.7
-     - 213.3, 188.0
+     - 217.7, 185.1
+     - 208.5, 183.5
    * - FF
-     - 171.0, 149.4
-     - 168.1, 148.5
+     - 173.8, 148.7
+     - 164.7, 145.3
 
 Counted from the edge at its clock port, the chip may therefore take the
 external delay plus the late insertion delay to deliver an input (``duc_data``
-at SS: 365 + 293.0 = 658.0 ps), and it must hold the input for at least the
-early insertion delay (247.2 ps). At an output the chip has the external delay
+at SS: 365 + 294.0 = 659.0 ps), and it must hold the input for at least the
+early insertion delay (248.8 ps). At an output the chip has the external delay
 less the late insertion delay before the next edge at the clock port
-(``dac_cell`` at SS: 330 − 293.0 = 37.0 ps), and the output holds for at least
+(``dac_cell`` at SS: 330 − 294.0 = 36.0 ps), and the output holds for at least
 the early insertion delay after an edge.
 
 Power
@@ -296,10 +297,8 @@ The supply pins ``VDD`` and ``VSS`` are the block's top straps. Each net has
 M9, repeated every 21.6 um, all 1.6 um wide. The chip's grid must
 connect to these straps and must not route over the block. The static drop of
 the chip's grid adds to the block's own, so the 3 % limit of each rail is
-shared between them. The block's own drop was 1.09 % (7.61 mV) on ``VDD`` and
-1.16 % (8.09 mV) on ``VSS`` in the fourth full sign-off run, on the layout of
-commit ``15b0f5b`` (run record *Fourth full sign-off: clock slew limit, hold
-margin and updated limits*).
+shared between them. The block's own drop was 0.98 % (6.89 mV) on ``VDD`` and
+1.15 % (8.08 mV) on ``VSS`` in the first sign-off run of release 2.0.
 
 Views
 -----
@@ -350,28 +349,32 @@ fails on any message of the SDC reader, such as a name that matches nothing,
 and on any command that the file defines. It compares the worst setup and hold
 slack of each clock, and the setup and hold slack of every port, with those of
 the source constraints, and fails on a difference over 0.05 ps. The table is
-written to ``build/handoff/sdc_check.txt``. On the layout of commit
-``15b0f5b`` all six files agreed with their source within 0.001 ps. The check
-was seen to fail on a copy of ``func_SS.sdc`` with the maximum delay of
-``duc_data`` raised by 10 ps (129 ports 10.0 ps apart, while no clock's worst
-slack moved), on one with ``obs_valid`` misspelled (port not found), and on
-the source constraints themselves, which define the port-budget procedures.
+written to ``build/handoff/sdc_check.txt``. In the first sign-off run of
+release 2.0 all six files agreed with their source within 0.001 ps. On the
+layout of commit ``15b0f5b`` (release 1.0) the check was seen to fail on a
+copy of ``func_SS.sdc`` with the maximum delay of ``duc_data`` raised by 10 ps
+(129 ports 10.0 ps apart, while no clock's worst slack moved), on one with
+``obs_valid`` misspelled (port not found), and on the source constraints
+themselves, which define the port-budget procedures.
 
 The source constraints are timed in OpenROAD, on the same netlist read with
 the LEF views. There the port-budget procedures find the SRAMs and leave them
 out of each clock's mean, as in the layout flow and in sign-off. In OpenSTA
 alone they count the ten SRAM clock pins in and pick another reference
-register on ``clk``, whose late and early arrivals are 0.3 ps away at SS. Both
+register on ``clk``, whose late and early arrivals were 0.3 ps away at SS on
+the release 1.0 layout. This was not measured again on release 2.0. Both
 sessions read the clock gate views without their condition (section Clocks).
 
-The worst slacks differ from those of the fourth full sign-off run, on the
-same layout, by up to 5.9 ps, because sign-off extracts its own parasitics.
-With that extraction in place of the SPEF, ``func_SS.sdc`` gives the
-sign-off's worst setup and hold slack at SS exactly (20.6 and 22.9 ps).
+The worst slacks differ from those of the sign-off report of the same run by
+up to 4.0 ps, because sign-off extracts its own parasitics. On the release 1.0
+layout, with that extraction in place of the SPEF, ``func_SS.sdc`` gave the
+sign-off's worst setup and hold slack at SS exactly (20.6 and 22.9 ps). That
+trial was not repeated on release 2.0, whose sign-off figures at SS are 27.7
+and 27.3 ps.
 ``make handoff`` adds this comparison to the table when the report of a whole
 sign-off run is at ``build/signoff/peterhead_dpd/report.json``.
 
-The read-back gave these results on the layout of commit ``15b0f5b``:
+The read-back gave these results in the first sign-off run of release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +395,8 @@ The read-back gave these results on the layout of commit ``15b0f5b``:
    * - netlist, SPEF and SDC
      - OpenSTA at SS, each mode
      - every driver with a load is annotated, with a worst setup slack of
-       15.2 ps and hold slack of 22.9 ps in functional mode, and 543.4 ps
-       and 22.9 ps in shift mode, with the clock gate views of section
+       23.8 ps and hold slack of 27.7 ps in functional mode, and 614.5 ps
+       and 27.7 ps in shift mode, with the clock gate views of section
        Clocks so that the registers behind the gates are timed
 
 .. list-table::
@@ -405,20 +408,20 @@ The read-back gave these results on the layout of commit ``15b0f5b``:
      - ``duc_data`` setup (ps)
      - ``duc_data`` hold (ps)
    * - SS
-     - 383.2 to 419.9
-     - 362.5 to 402.6
-     - −105.2 to 0.8
-     - 104.2 to 184.5
+     - 369.6 to 405.6
+     - 350.5 to 381.6
+     - −103.0 to −26.1
+     - 112.7 to 185.1
    * - TT
-     - 272.9 to 300.2
-     - 260.4 to 288.0
-     - −88.4 to −12.4
-     - 83.4 to 144.2
+     - 264.8 to 286.8
+     - 253.5 to 273.4
+     - −86.6 to −40.5
+     - 100.8 to 143.8
    * - FF
-     - 210.5 to 231.7
-     - 201.5 to 222.7
-     - −75.0 to −19.5
-     - 73.6 to 121.7
+     - 204.8 to 220.6
+     - 196.9 to 211.6
+     - −72.8 to −43.0
+     - 92.8 to 120.1
 
 Setup and hold are taken at the ``duc_data`` port against the edge at the
 ``clk`` port, so a negative setup lets the data arrive after that edge. Each
@@ -426,7 +429,8 @@ range runs over the 320 ``dac_cell`` pins or the 128 ``duc_data`` pins. The
 figures are at a clock slew of 0 ps and without load, and the clock to output
 carries no on-chip variation (section Chip-level trial).
 
-Each check of the read-back was seen to fail once on a bad copy of its view.
+Each check of the read-back was seen to fail once on a bad copy of its view,
+made from the views of release 1.0.
 The abstract check failed on an abstract without ``scan_en`` (port has no
 pin), on one with ``mute`` moved to the east edge, the M3 obstruction removed
 and the M7 obstruction ending 3.54 um short of the east edge (three faults),
@@ -481,23 +485,24 @@ pin is taken off, so the figure counts from the pin.
      - Slew at the pin, early and late (ps)
    * - SS
      - ``clk``
-     - 256.3
-     - 30.7, 34.5
+     - 258.0
+     - 30.0, 33.7
    * - SS
      - ``aclk``
-     - 263.9
-     - 20.9, 21.7
+     - 257.1
+     - 21.2, 22.0
    * - FF
      - ``clk``
-     - 152.6
-     - 16.2, 17.8
+     - 153.8
+     - 15.8, 17.5
    * - FF
      - ``aclk``
-     - 153.9
-     - 10.4, 10.8
+     - 150.5
+     - 10.5, 10.9
 
-Two rules for the chip came out of the trial. First, the chip must propagate
-its clocks into the block. With an ideal clock at the block's pin, OpenSTA
+Two rules for the chip came out of the trial on the release 1.0 layout, whose
+figures the rest of this paragraph gives. First, the chip must propagate its
+clocks into the block. With an ideal clock at the block's pin, OpenSTA
 takes the block's registers as ideal too and leaves the insertion delay out of
 every arc, so ``clk`` to ``dac_cell`` read 188.0 ps at SS instead of 469.3 ps.
 Second, the 5 % cell delay derate of the chip must reach the block's
@@ -508,8 +513,8 @@ earliest 386.4 ps, against 468.0 and 366.0 ps flat, so hold at the DAC would
 read 20.3 ps too good. A cell delay derate does not apply to timing checks,
 so the setup and hold arcs are not derated twice.
 
-The worst slack of each port group on the layout of commit ``15b0f5b`` is
-given below in ps. The difference is the harness less the flat run, and the
+The worst slack of each port group in the first sign-off run of release 2.0
+is given below in ps. The difference is the harness less the flat run, and the
 residual is what remains of it once the edge offset described below is taken
 off.
 
@@ -526,100 +531,100 @@ off.
      - Residual, setup and hold
    * - ``duc_data``, ``duc_valid``
      - SS
-     - 161.19
-     - 135.60
-     - 64.13
-     - 41.77
-     - 25.6, 22.4
-     - 0.7, −1.1
+     - 191.15
+     - 165.12
+     - 65.28
+     - 45.28
+     - 26.0, 20.0
+     - 0.8, −1.1
    * - ``duc_data``, ``duc_valid``
      - FF
-     - 288.03
-     - 272.25
-     - 24.89
-     - 13.87
-     - 15.8, 11.0
-     - 0.9, −1.3
+     - 313.03
+     - 299.31
+     - 26.80
+     - 14.25
+     - 13.7, 12.6
+     - 0.9, −1.2
    * - ``obs_data``, ``obs_valid``, ``mute``
      - SS
-     - 178.64
-     - 153.01
-     - 79.18
-     - 56.77
-     - 25.6, 22.4
+     - 151.15
+     - 125.12
+     - 98.00
+     - 78.08
+     - 26.0, 19.9
      - 0.8, −1.1
    * - ``obs_data``, ``obs_valid``, ``mute``
      - FF
-     - 282.66
-     - 266.94
-     - 27.76
-     - 16.72
-     - 15.7, 11.0
-     - 0.9, −1.3
+     - 273.89
+     - 260.12
+     - 34.77
+     - 22.29
+     - 13.8, 12.5
+     - 1.0, −1.2
    * - ``dac_cell``
      - SS
-     - 245.77
-     - 268.89
-     - 102.74
-     - 122.11
-     - −23.1, −19.4
+     - 265.70
+     - 289.18
+     - 86.69
+     - 103.69
+     - −23.5, −17.0
      - −1.4, 1.0
    * - ``dac_cell``
      - FF
-     - 355.76
-     - 370.50
-     - 41.69
-     - 51.39
-     - −14.7, −9.7
-     - −1.5, 1.0
+     - 369.60
+     - 382.42
+     - 35.03
+     - 46.09
+     - −12.8, −11.1
+     - −1.6, 1.1
    * - AXI4-Lite inputs
      - SS
-     - 553.08
-     - 534.30
-     - 54.33
-     - 37.04
-     - 18.8, 17.3
-     - 0.2, −0.6
+     - 580.36
+     - 561.56
+     - 45.60
+     - 28.84
+     - 18.8, 16.8
+     - 0.4, −1.0
    * - AXI4-Lite inputs
      - FF
-     - 683.92
-     - 673.36
-     - 18.41
-     - 8.69
-     - 10.6, 9.7
-     - 0.2, −0.2
+     - 695.43
+     - 684.67
+     - 17.33
+     - 8.15
+     - 10.8, 9.2
+     - 0.3, −0.5
    * - AXI4-Lite outputs
      - SS
-     - 450.03
-     - 468.16
-     - 106.02
-     - 122.26
-     - −18.1, −16.2
-     - −0.9, 0.4
+     - 414.50
+     - 432.42
+     - 83.51
+     - 99.54
+     - −17.9, −16.0
+     - −0.8, 0.4
    * - AXI4-Lite outputs
      - FF
-     - 630.53
-     - 640.88
-     - 48.40
-     - 57.44
-     - −10.4, −9.0
+     - 620.68
+     - 631.11
+     - 38.28
+     - 47.13
+     - −10.4, −8.9
      - −0.7, 0.2
    * - ``scan_in``
      - SS
-     - 157.82
-     - 132.15
-     - 59.46
-     - 36.57
-     - 25.7, 22.9
-     - 0.8, −0.6
+     - 146.01
+     - 120.35
+     - 70.17
+     - 50.04
+     - 25.7, 20.1
+     - 0.5, −0.9
    * - ``scan_in``
      - FF
-     - 260.78
-     - 245.16
-     - 23.61
-     - 12.31
-     - 15.6, 11.3
-     - 0.8, −1.1
+     - 267.05
+     - 253.81
+     - 30.09
+     - 16.97
+     - 13.2, 13.1
+     - 0.4, −0.6
    * - ``scan_out``
      - SS, FF
      - untimed
@@ -639,29 +644,29 @@ The differences come from where each run puts the chip's clock edge. The flat
 run places a budget at the register that ``at_mean_arrival`` picks, and
 OpenSTA takes that register's late arrival for a maximum delay and its early
 arrival for a minimum delay, under the 5 % derate and behind the driving cell
-of the clock port. At SS these are 293.4 and 248.2 ps on ``clk``, against a
-mean of 270.1 ps. The harness starts every budget at the mean. Inputs
-therefore read 24.9 ps more setup slack and 23.5 ps more hold slack in the
-harness at SS, and outputs 21.8 ps less setup slack and 20.4 ps less hold
+of the clock port. At SS these are 295.1 and 251.9 ps on ``clk``, against a
+mean of 271.4 ps. The harness starts every budget at the mean. Inputs
+therefore read 25.2 ps more setup slack and 21.1 ps more hold slack in the
+harness at SS, and outputs 22.1 ps less setup slack and 18.0 ps less hold
 slack. The offsets are smaller on ``aclk`` and at FF. Taken off, every group
-agrees within 1.5 ps, which is left to the model's slew tables and to the
+agrees within 1.6 ps, which is left to the model's slew tables and to the
 harness driving a lumped pin capacitance where the flat run drives the port
 net. The block's own sign-off is thus stricter than the stated budgets on its
 inputs and looser on its outputs by about this offset. A chip that keeps to
 the budgets sees the harness figures.
 
 The clock to output of the models agrees with the flat run within 1.4 ps at
-SS and 1.5 ps at FF. At FF the view gives 255.6 ps for the latest ``clk`` to
-``dac_cell`` arc and 202.3 ps for the earliest, against 254.1 and 201.3 ps
+SS and 1.6 ps at FF. At FF the view gives 243.0 ps for the latest ``clk`` to
+``dac_cell`` arc and 196.9 ps for the earliest, against 241.4 and 195.8 ps
 flat, so it holds the fast corner's arcs and not the slow corner's.
 
 ``make chip_harness`` fails when a port group other than ``scan_out`` is
 untimed in the harness, when a group has fewer timed ports there than in the
 flat run, when a slack differs from the flat run by more than 10 ps beyond the
 edge offset, or when a clock to output differs by more than 10 ps. The bound
-is well above the largest residual seen (1.5 ps), and far below the error of
-a wrong view. The check was seen to fail on the SS view
-read at FF (15 faults, such as a ``clk`` to ``dac_cell`` arc of 464.9 ps
+is well above the largest residual seen (1.6 ps), and far below the error of
+a wrong view. On the release 1.0 layout the check was seen to fail on the SS
+view read at FF (15 faults, such as a ``clk`` to ``dac_cell`` arc of 464.9 ps
 against 254.1 ps flat) and on an SS view without the arcs of ``duc_valid``
 (128 of 129 ports timed).
 
@@ -681,8 +686,8 @@ Limits of the models
   10 % derate enter no arc. They affect only the block's own timing.
 * They hold no noise or signal-integrity data and no power data. Every
   corner's arcs rest on the one extraction of the SPEF.
-* Their area is the area of the cells (13,805 um\ :sup:`2`), not that of the
-  outline.
+* Their area is the area of the cells, spares included (13,973 um\ :sup:`2`),
+  not that of the outline.
 * The TT view has not been tried in the harness.
 
 Mapper paths
@@ -696,7 +701,7 @@ each group and the routed length of every net on those paths, from the
 detailed routes. The hold slack is the worst of the hold paths into the same
 ends. The path wire adds up the nets of one path, each in full with its
 branches to other loads, and the median is taken over the 320 paths of a
-group. The figures below are from the layout of commit ``15b0f5b``.
+group. The figures below are from the first sign-off run of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -710,64 +715,66 @@ group. The figures below are from the layout of commit ``15b0f5b``.
      - Median wire of a path (um)
    * - ``s5_code`` to ``position_bits``
      - SS
-     - 194.7
-     - 66.1
-     - 104.7
-     - 197.6
-     - 116.8
+     - 150.8
+     - 75.2
+     - 93.9
+     - 165.6
+     - 113.4
    * - ``s5_code`` to ``position_bits``
      - FF
-     - 503.0
-     - 26.2
-     - 104.7
-     - 197.6
-     - 117.4
+     - 492.1
+     - 29.2
+     - 93.9
+     - 165.6
+     - 113.1
    * - ``position_bits`` to ``output_bits``
      - SS
-     - 457.9
-     - 72.5
-     - 135.2
-     - 153.3
-     - 68.7
+     - 342.1
+     - 71.2
+     - 99.0
+     - 146.8
+     - 70.3
    * - ``position_bits`` to ``output_bits``
      - FF
-     - 623.8
-     - 25.9
-     - 135.2
-     - 153.3
-     - 68.7
+     - 578.6
+     - 24.5
+     - 99.0
+     - 146.8
+     - 70.3
    * - ``output_bits`` to ``dac_cell``
      - SS
-     - 268.9
-     - 122.1
-     - 34.0
-     - 40.5
-     - 9.3
+     - 289.2
+     - 103.7
+     - 32.2
+     - 38.3
+     - 9.2
    * - ``output_bits`` to ``dac_cell``
      - FF
-     - 370.5
-     - 51.4
-     - 34.0
-     - 40.5
-     - 9.3
+     - 382.4
+     - 46.1
+     - 32.2
+     - 38.3
+     - 9.2
 
 The ``s5_code`` group starts at the 112 code registers of the eight lanes, and
 every group ends at 320 pins. The wire figures differ between the corners only
 where another path into an end is the worst one. In the route stage's report
-the worst setup slack of the whole block at SS is 14.6 ps, in the correlators,
-and the worst hold slack at FF is 8.5 ps, at the AXI4-Lite write data inputs,
+the worst setup slack of the whole block at SS is 18.7 ps, in the correlators,
+and the worst hold slack at FF is 7.7 ps, at the AXI4-Lite write data inputs,
 so the mapper's paths are not the limit.
 
-Release 1.1
------------
+Changes in release 2.0
+----------------------
 
-Release 1.1 is the release 1.0 block with the saturation flags added by an ECO
-(specification, section Release 1.1 ECO). ``make eco`` builds its routed
-database from that of release 1.0, and ``make signoff`` writes its views into
-``build/eco/handoff/`` with the same read-back, SDC check and chip-level trial
-as above. The outline, every pin and the abstract are those of release 1.0,
-byte for byte, so a chip floorplan made for release 1.0 takes release 1.1
-unchanged.
+Release 2.0 takes the saturation flags of release 1.1 into the RTL and adds
+spare cells for metal-only ECOs, in a new layout of the block. The outline,
+every pin, the pin order and the macro placement are those of release 1.0, and
+the abstract is the release 1.0 file byte for byte, so a chip floorplan made
+for release 1.0 takes release 2.0 unchanged. Release 1.1 was built as an ECO
+on the routed database of release 1.0 (specification at commit ``ff2c171``,
+section Release 1.1 ECO), and the ECO no longer builds from this branch.
+Release 1.0 builds from commit ``9d523b6`` and release 1.1 from commit
+``ff2c171``.
 
 .. list-table::
    :header-rows: 1
@@ -775,37 +782,82 @@ unchanged.
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 2.0
    * - ``ID``
      - 0x50440100
      - 0x50440110
+     - 0x50440200
    * - ``SATURATION`` at 0x0010
      - reserved, reads as zero
      - one sticky flag per phase (interface document, section Saturation
        flags)
+     - as in release 1.1
    * - ``clk`` insertion, all registers, SS (min, mean, max)
      - 253.9, 270.1, 276.6 ps
      - 254.2, 270.4, 277.5 ps
+     - 260.3, 271.4, 283.3 ps
    * - ``clk`` insertion, all registers, FF
      - 151.6, 160.2, 164.6 ps
      - 151.9, 160.4, 164.8 ps
-   * - ``aclk`` insertion, all registers, SS and FF
-     - 270.8, 272.3, 273.4 ps and 157.1, 158.3, 159.6 ps
-     - 270.8, 272.4, 273.4 ps and 157.1, 158.3, 159.6 ps
+     - 153.4, 161.3, 169.3 ps
+   * - ``aclk`` insertion, all registers, SS
+     - 270.8, 272.3, 273.4 ps
+     - 270.8, 272.4, 273.4 ps
+     - 264.8, 265.7, 266.8 ps
+   * - ``aclk`` insertion, all registers, FF
+     - 157.1, 158.3, 159.6 ps
+     - 157.1, 158.3, 159.6 ps
+     - 153.7, 155.0, 155.8 ps
    * - lag of ``aclk`` behind ``clk``, at most
      - 21.1 ps
      - 21.4 ps
+     - 30.8 ps
    * - lead of ``aclk`` before ``clk``, at most, functional and scan shift
      - 36.3 ps and 12.2 ps
      - 36.0 ps and 11.9 ps
+     - 37.4 ps and 13.9 ps
    * - worst setup between the clocks, SS, ``clk`` to ``aclk`` and back
      - 186.3 ps and 182.9 ps
      - 97.1 ps and 100.9 ps
+     - 175.4 ps and 168.6 ps
 
-The nine new flops join the ``clk`` tree's leaves and the ``aclk`` tree, so
-the insertion delays of the port groups moved by at most 0.9 ps, and the
-port budgets are unchanged. The paths from the flags to the read data are
-single-cycle paths from ``clk`` to ``aclk``, and the ``SATURATION`` clear runs
-from ``aclk`` to ``clk``. They lower the setup slack between the clocks but
-not the alignment bounds, which hold at FF still sets. The figures come from
-``build/eco/handoff/clock_insertion.txt`` of the ECO layout of commit
-``a9f335e``.
+The 1.0 and 2.0 figures were read from ``build/handoff/clock_insertion.txt``
+of the layout of commit ``15b0f5b`` and of the first sign-off run of release
+2.0, and the 1.1 figures from ``build/eco/handoff/clock_insertion.txt`` of the
+ECO layout of commit ``a9f335e``. The ``aclk`` tree now arrives about 6 ps
+before the ``clk`` tree at SS, where in release 1.0 it arrived 2 ps after it,
+and the bounds on the edge alignment are wider. Hold at FF still sets them.
+
+The port budgets are unchanged, but the clock arrivals under them moved. At SS
+the mean insertion delay of the ``duc_data`` registers rose by 14.4 ps (6.2 ps
+at FF) and that of the AXI4-Lite registers fell by 6.2 to 6.7 ps (3.1 to 3.5 ps
+at FF), while every other port group moved by at most 2.2 ps. In the chip-level
+trial at SS the worst setup slack fell by 35.5 ps at the AXI4-Lite outputs (to
+414.5 ps), by 27.5 ps at the observation inputs (to 151.2 ps) and by 11.8 ps at
+``scan_in``, and rose by 19.9 to 30.0 ps at the other groups. The worst hold
+slack at FF moved by at most 10.1 ps and is at least 17.3 ps (AXI4-Lite
+inputs).
+
+The block contains 78 groups of spare cells, 1,170 cells in all, which carry
+no function until a metal-only ECO connects them. Each group holds two scan
+flops, two each of NAND2, NOR2 and INV, one each of AOI22, OAI22, AO22, XOR2
+and BUFx4, and two tie-low cells (specification, section Spare cells). Three
+groups stand in each of the four lane channels, 14 along the south strip above
+the output registers, and 52 on a grid of 17.09 x 17.76 um over the other
+standard-cell rows, outside the macro keep-outs. A spare is named
+``spare_<group>_<cell>``, where the group is ``x<X>y<Y>`` from its lower-left
+corner in whole micrometres (``spare_x7y4_nand0``). Every logic input and each
+flop's D pin is tied low, the logic outputs are left open, and every spare is
+marked don't-touch, which keeps repair and resizing off them. The spare
+flops are stitched into the scan chains and clocked from the ungated clock of
+the registers around them, 153 from ``clk`` and 3 from ``aclk``, so they count
+among the registers of the insertion delays above. The open outputs have no
+wire in the SPEF, so the read-back lists 858 of them among the drivers without
+annotation, none of which has a load. ``doc/spare_cells.csv`` lists every
+spare with its group, cell, master, place and orientation. It is generated by
+``scripts/spare_list.py`` from the routed DEF.
+
+The first sign-off run of release 2.0 passed every check of the sign-off
+command but the record of figures, whose cell area and wire length were still
+those of release 1.0 (5,717.4 against 5,549.8 um\ :sup:`2`, and 363,033
+against 372,042 um).

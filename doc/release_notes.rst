@@ -7,7 +7,8 @@ Release 1.1
 Release 1.1 is the release 1.0 block with ``SATURATION`` (0x0010), one sticky
 flag per DAC phase that firmware reads to see where a correction drives a
 phase into saturation, and ``ID`` 0x50440110. It is built as an ECO on the
-routed database of release 1.0 (specification, section Release 1.1 ECO), so
+routed database of release 1.0 (specification at commit ``ff2c171``, section
+Release 1.1 ECO), so
 the outline, the pins, the abstract and the place of every 1.0 cell are
 unchanged. Release 1.1 is at commit ``ff2c171``.
 
@@ -31,7 +32,8 @@ record *Release 1.1: saturation flags as an ECO*).
 Views
 ~~~~~
 
-``make signoff`` writes the 1.1 views into ``build/eco/handoff/``. Their sizes
+At commit ``ff2c171``, ``make signoff`` writes the 1.1 views into
+``build/eco/handoff/``. Their sizes
 and SHA-256 sums from the release run are:
 
 .. list-table::
