@@ -162,3 +162,24 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,559.9
      - ``eco_release_1_1.rst``
+   * - release 2.0 trial with spares; sign-off equiv, rtl, design,
+       electrical, lvs and grid
+     - ``babab16`` (grid rows before the even spread)
+     - GDS, six checks PASS
+     - +3.8 (flow, route stage)
+     - 0
+     - +7.2 (flow, route stage)
+     - 0
+     - 0 router
+     - not recorded
+     - ``release_2_0.rst``
+   * - release 2.0, grid rows spread evenly; first whole sign-off
+     - ``babab16``
+     - GDS, SIGNOFF FAIL (record alone), views
+     - +27.7 (sign-off)
+     - 0
+     - +7.52 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,717.4
+     - ``release_2_0.rst``
