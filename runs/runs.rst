@@ -164,7 +164,7 @@ file named in the last column.
      - ``eco_release_1_1.rst``
    * - release 2.0 trial with spares; sign-off equiv, rtl, design,
        electrical, lvs and grid
-     - ``babab16`` (grid rows before the even spread)
+     - working tree before ``babab16``, grid rows one pitch apart
      - GDS, six checks PASS
      - +3.8 (flow, route stage)
      - 0
