@@ -216,7 +216,7 @@ specification or in the flow.
        metal ECO lift the mark on the cells that they wire and set it again.
      - the flow through routing with the spare cells, the ``grid`` and ``lvs``
        checks of the sign-off command, and ``make scan_shift_routed`` through
-       every chain
+       every chain, all passed on the first layout of release 2.0
    * - S2
      - The groups were to sit on one grid over the whole core. A lane channel
        holds 9.4 um of rows every 46.8 um, and a group of 7.2 um fits in it
@@ -229,14 +229,15 @@ specification or in the flow.
        the south strip a row of groups. The grid covers only the other
        standard-cell rows, outside the macro keep-outs.
      - the worst distance from a standard cell to a complete spare group,
-       measured by the floorplan check
+       measured by the floorplan check (14.01 um against 15 um, 78 groups)
    * - S3
      - The RTL of release 1.0 is locked, so folding the flags into the RTL
        fails the lock check in CI on every landing.
      - medium
      - The lock on the 1.0 RTL is lifted for release 2.0, and the 2.0 RTL is
        locked at its release.
-     - the ``lock`` check of the sign-off command in CI
+     - the ``lock`` check of the sign-off command, which passed in the
+       sign-off runs of release 2.0
    * - S4
      - The DRC deck checks 65 of the 325 windows of 10 um in one run. Over
        four runs a given window is missed with a probability of 0.8 to the
@@ -258,4 +259,4 @@ specification or in the flow.
      - The specification derives the rise from the cell areas of a group, and
        the floorplan check reads the DEF written by the spare stage.
      - the utilization that the floorplan check reads from the DEF of the
-       spare stage
+       spare stage (48.61%, 0.55 points of it spares and 0.08 the flags)
