@@ -38,8 +38,8 @@ pin order and macro places of release 1.0 (the abstract LEF is equal to 1.0's
 byte for byte). On the layout of the flow of commit `babab16`, `make signoff`
 passed every own check and every check of the sign-off command except
 `record`, whose figures were still release 1.0's (run record
-`runs/release_2_0.rst`). The release run from a clean checkout, with
-`--release --record`, has not been run yet.
+`runs/release_2_0.rst`). The release run from a clean checkout has not been
+run yet.
 
 Closed in release 2.0: the flags in the RTL with every 1.1 bench case and one
 new case, coverage and mutants on the new RTL, the spare stage with its
@@ -151,9 +151,11 @@ and FF, and then `make handoff`. That writes the GDS, abstract LEF, Liberty at
 SS, TT and FF, netlist, SPEF and the SDC of each mode and corner into
 `build/handoff/`, reads each view back, checks the SDC against the source
 constraints, times the block from its abstract and models under a harness
-top, and writes the mapper report. `make signoff SIGNOFF_FLAGS="--release
---record"` holds the sign-off run to the release bars and records its figures
-in `runs/signoff.csv`.
+top, and writes the mapper report. `make signoff SIGNOFF_FLAGS=--release`
+holds the sign-off run to the release bars, which compare its figures with
+`runs/signoff.csv`. The sign-off command writes that record only in a run of
+its own (`signoff run signoff/peterhead_dpd.toml --record`), never in a
+release run.
 
 `$PYTHON_EXE scripts/drc_windows.py FOLDER...` places the windows that each
 drc run wrote on the die's grid and counts those that the runs cover together.
