@@ -249,6 +249,7 @@ specification or in the flow.
        each with its own output folder.
      - the ``drc`` check under eight or more seeds, and the release notes,
        which give the markers and the windows that the draws covered together
+       (no marker beyond the stock rules in nine draws, 187 of 325 windows)
    * - S5
      - A group takes about 1.94 um2, so 64 groups add 0.44 points of
        utilization and the flags 0.04, for about 48.5% and not the 48.7% first

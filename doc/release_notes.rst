@@ -1,6 +1,239 @@
 Peterhead-DPD release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the block in the outline, pins, pin order and
+macro places of release 1.0. Its RTL holds ``SATURATION`` (0x0010), one sticky
+flag per DAC phase, with the function and rules of release 1.1, and ``ID``
+reads 0x50440200. It adds 78 groups of spare cells (1,170 cells, 154.7 um2),
+tied low and marked don't-touch, for later fixes in metal alone
+(specification, section Spare cells; integration notes, section Changes in
+release 2.0, with the list ``doc/spare_cells.csv``). The abstract LEF is that
+of release 1.0 byte for byte. Release 2.0 is at commit ``61de8c1``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+``61de8c1``, with an empty build folder, built the block from the RTL to the
+GDS in 39 minutes and ran ``signoff run signoff/peterhead_dpd.toml
+--release``, which ended in **SIGNOFF PASS** with 29 checks passed (lock and
+record among them; frozen, antenna, rebuilt, levels and faults not applicable)
+and nothing pending (``runs/release_2_0_signoff.txt``). The figures it compared
+were recorded by ``signoff run --record`` on the same layout at commit
+``61de8c1``, since the sign-off command refuses to record in a release run.
+Every own check passed: scan shift through all 16 chains, the four-state reset
+run of the RTL and routed netlist, the SRAM enable check, the floorplan, spare,
+pin order, scan and Vt rules, the clock report, the hold path report and the
+hand-off views with their read-back, SDC check, chip-level trial and mapper
+report. The routed DEF and the GDS equal those of the first 2.0 layout, on
+which the drc check ran under eight further seeds (below).
+
+DRC windows
+~~~~~~~~~~~
+
+The deck checks 65 of the die's 325 windows a run. The release draw and eight
+further seeds, each run with its own output folder on the same GDS, found no
+marker beyond the rules that stock blocks break, and together covered 187 of
+the 325 windows (``scripts/drc_windows.py``, which places each window that a
+run wrote on the die's grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - New windows
+     - Markers
+     - Stock markers
+   * - release draw
+     - 65
+     - 65
+     - 0
+     - 25,277
+   * - seed 1
+     - 65
+     - 41
+     - 0
+     - 23,461
+   * - seed 2
+     - 65
+     - 24
+     - 0
+     - 24,991
+   * - seed 3
+     - 65
+     - 15
+     - 0
+     - 24,150
+   * - seed 4
+     - 65
+     - 13
+     - 0
+     - 25,376
+   * - seed 5
+     - 65
+     - 13
+     - 0
+     - 25,695
+   * - seed 6
+     - 65
+     - 7
+     - 0
+     - 25,394
+   * - seed 7
+     - 65
+     - 4
+     - 0
+     - 25,747
+   * - seed 8
+     - 65
+     - 5
+     - 0
+     - 24,899
+
+The 138 windows never drawn lie mostly over the SRAMs of the north band and the
+west column, where signal wire is sparse and the draw's weight is low. They
+hold 13 of the 78 spare groups, whose tie and scan wiring the deck has not
+checked.
+
+Views
+~~~~~
+
+``make signoff`` writes the views into ``build/handoff/``. Their sizes and
+SHA-256 sums from the release run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Bytes
+     - SHA-256
+   * - ``peterhead_dpd.gds``
+     - layout, kit cells merged, SRAMs as empty cells
+     - 56,853,884
+     - ``81abdf5b818b1c40cff7012f07809d280e17742e7a553533e97c8cce8b100eac``
+   * - ``peterhead_dpd.lef``
+     - abstract, byte for byte that of release 1.0
+     - 114,028
+     - ``a032f0b548cfcb9b503745eee9b2751c4c675c32f3f2603075c1d05343b3e254``
+   * - ``peterhead_dpd.v``
+     - routed netlist without tap, decap and filler cells, spares included
+     - 7,994,213
+     - ``4b01f7efdf5189ac4905b37b80bb57a471eae64a60b7dcca6d798b4f64877afd``
+   * - ``peterhead_dpd.spef``
+     - extracted parasitics
+     - 49,678,260
+     - ``a5b6dcaf3827c7a619f2cf9d3545288c1e5709ff3078fbce4d7933cff9dbc936``
+   * - ``func_SS.sdc``
+     - functional constraints, SS
+     - 3,872
+     - ``0cf200eb371766e389288a0d6ebe76d30714afeb5db0fa46d8eb0821dce417c4``
+   * - ``func_TT.sdc``
+     - functional constraints, TT
+     - 3,871
+     - ``88275f187465a7d3d52cd458781d1ac1fe755deb53dd6094cc0f5d15d15b7961``
+   * - ``func_FF.sdc``
+     - functional constraints, FF
+     - 3,874
+     - ``f1d705b1876a2512470e3848fb21c29b739d7a0bbbe81d5066df2945fa5e4945``
+   * - ``shift_SS.sdc``
+     - scan shift constraints, SS
+     - 4,082
+     - ``3a0e603fdfffc1a69b10bb1077ff6dfa65ed560db245632f6405a1e8633f9716``
+   * - ``shift_TT.sdc``
+     - scan shift constraints, TT
+     - 4,079
+     - ``78e39fd94b8a40f8598b6321b17d177ed7a458e20bfaddf0701dbe8216d1aced``
+   * - ``shift_FF.sdc``
+     - scan shift constraints, FF
+     - 4,083
+     - ``5636e862e988a71ca0bb7ff1c5bf68f438b61175800b1dfed1812f127089b6ac``
+   * - ``peterhead_dpd_SS.lib``
+     - timing model, SS
+     - 2,004,158
+     - ``f14343a989870581e2f343db40165d740ca72013ec5e4b1e296e4939d11ec36e``
+   * - ``peterhead_dpd_TT.lib``
+     - timing model, TT
+     - 1,950,972
+     - ``85e109699971961246a02d94b3ea48376e0ec287bf86219fa37bb016b4770ead``
+   * - ``peterhead_dpd_FF.lib``
+     - timing model, FF
+     - 1,953,273
+     - ``7045e3949d3c59d6e31eccef6ec804fc7878312c70e6689e2df0b5056c938c04``
+
+The routed DEF has the SHA-256
+``9f904416ffb8c17e45adbba93eb555836f78716a1472b4681f094f48c4e13e9c``.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 2.0
+     - Release 1.0
+   * - setup slack, functional mode at SS
+     - at least 0
+     - +27.7 ps
+     - +20.6 ps
+   * - hold slack at FF, both modes
+     - at least 0
+     - +7.52 ps
+     - +7.85 ps
+   * - samples per cycle and latency, sustained workload
+     - at least 8; at most 10 cycles
+     - 8; 7
+     - 8; 7
+   * - first read of a new saturation flag
+     - 5 or 6 core cycles by the phase of ``aclk``
+     - 5 and 6, checked in every lane
+     - no flags
+   * - port-register skew, clock slew at the registers at TT
+     - 40.7 ps, 60 ps
+     - 11.7 ps, 28.6 ps
+     - 15.6 ps, 29.5 ps
+   * - static drop and power (estimates)
+     - at most 3 %; none set
+     - 1.15 %; 71.6 mW
+     - 1.16 %; 71.3 mW
+   * - cells synthesized; placed
+     - planned 31,000; ceiling 62,000
+     - 31,087; 37,634 with 1,170 spares
+     - 31,007; 35,773
+   * - utilization after the spare stage
+     - about 48.5 %
+     - 48.61 %
+     - 47.99 % at floorplan
+   * - worst distance from a standard cell to a complete spare group
+     - at most 15 um
+     - 14.01 um
+     - no spares
+   * - coverage; mutants
+     - 90 %; 85 % of all, 70 % of control
+     - 100 % lines, 98.7 % branches; 30 of 30, 19 of 20
+     - 100 % lines, 98.6 % branches; 30 of 30, 18 of 20
+
+The release run's figures (``runs/release_2_0_signoff.txt``) equal those of
+the recorded run. The hold paths, clock report and distance are from the
+own checks of the same layout (run record *Release 2.0: flags in the RTL,
+spare cells and a new layout*).
+
+Estimates and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slack through an SRAM and the SRAM power rest on the SRAMs' typical-only
+view, so those figures are estimates. Control mutant 103 (lane 1's table
+enable held at 1) survives the sign-off mutant check and changes no port; the
+own SRAM enable check catches it. The drc deck has not seen 138 windows. No
+metal-only ECO has been made on the spares yet, so the don't-touch handling of
+an ECO is specified but not run.
+
 Release 1.1
 -----------
 

@@ -155,3 +155,63 @@ The 2.0 figures are from the sign-off run and own checks of that layout
 spares add 161 clock sinks with the flags' nine, and about 640 more hold and
 repair buffers came with the new placement. The 156 spare flops were clocked by
 their neighbours, 153 from ``clk`` and 3 from ``aclk``.
+
+DRC under further seeds
+-----------------------
+
+The drc check ran on the same GDS under seeds 1 to 8, each with its own output
+folder, two runs side by side at six cores (``build/v2/drc_seed1`` to
+``build/v2/drc_seed8``). Every run passed, with no marker beyond the stock
+rules. ``scripts/drc_windows.py`` places each window that a run wrote on the
+die's grid of 25 x 13: a window keeps every cell within 0.6 um of it whole, so
+the place is the one whose margin holds as many cells of the routed DEF as the
+window holds cell boundaries. Its first two versions placed windows by the
+middle of their shapes and failed on windows over the SRAMs, where only a
+sliver of rows is left. The final version failed, as it should, on a run folder
+with a duplicated window, on an unreadable window file and on release 1.0's
+DEF given for a 2.0 run.
+
+::
+
+   run                   windows  new  markers  stock markers
+   release draw          65       65   0        25277
+   seed 1                65       41   0        23461
+   seed 2                65       24   0        24991
+   seed 3                65       15   0        24150
+   seed 4                65       13   0        25376
+   seed 5                65       13   0        25695
+   seed 6                65        7   0        25394
+   seed 7                65        4   0        25747
+   seed 8                65        5   0        24899
+   windows covered together: 187 of 325
+
+The new windows fall from 41 to 4 or 5 a seed, since the draw's weight keeps
+returning to the windows with most signal wire. The 138 windows never drawn lie
+mostly over the SRAMs of the north band (rows 9 to 12) and the west column
+(columns 0, 1, 4 and 5), and in the sparse south-west corner. They hold 13 of
+the 78 spare groups.
+
+Record and release
+------------------
+
+The sign-off command refuses ``--release`` and ``--record`` in one run ("CI
+and releases compare figures with the record; write it in a run of your
+own"). ``signoff run signoff/peterhead_dpd.toml --record`` on the layout ended
+in SIGNOFF PASS (28 checks, record not applicable), and its figures were
+committed at ``61de8c1``. ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``61de8c1`` with an empty build folder then built the block in 39
+minutes to the same routed DEF and GDS (SHA-256 ``9f904416...`` and
+``81abdf5b...``), passed every own check, and ended in SIGNOFF PASS with 29
+checks passed and nothing pending (``runs/release_2_0_signoff.txt``).
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1237 s
+   PASS  mutants      2 of 2 items passed, 1245 s
+           note: survivor 103 (control): rtl/dpd_lookup_lane.sv:41: u_datapath.u_lane1.ram_enable stuck at 1
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peterhead_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A flow run at four threads in place of eight gave the same routed DEF, so the
+thread count of the earlier stages does not move the layout.

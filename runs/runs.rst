@@ -183,3 +183,15 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 5,717.4
      - ``release_2_0.rst``
+   * - release 2.0, ``--record`` run, then ``--release`` run from a clean
+       checkout; drc under eight further seeds
+     - ``61de8c1``
+     - GDS, SIGNOFF PASS, views
+     - +27.7 (sign-off)
+     - 0
+     - +7.52 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules in nine draws (187 of 325
+       windows)
+     - 5,717.4
+     - ``release_2_0.rst``

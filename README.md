@@ -22,7 +22,7 @@ The 78 groups of spare cells are drawn in green. The routed design is in
 
 | Release | Commit | Content |
 |---|---|---|
-| 2.0 | this branch; release run pending | saturation flags in the RTL, 78 spare-cell groups, new layout in the 1.0 outline, `ID` 0x50440200 |
+| 2.0 | `61de8c1` | saturation flags in the RTL, 78 spare-cell groups, new layout in the 1.0 outline, `ID` 0x50440200 |
 | 1.1 | `ff2c171` | `SATURATION` as an ECO on the routed 1.0 database, `ID` 0x50440110 |
 | 1.0 | `9d523b6` | first release, `ID` 0x50440100 |
 
@@ -32,14 +32,22 @@ branch.
 
 ## Status
 
-Release 2.0 takes the per-phase saturation flags into the RTL, adds spare
+**Release 2.0 is at commit `61de8c1`.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit, with an empty build folder, built the
+block from the RTL to the GDS in 39 minutes, passed every own check, and
+`signoff run signoff/peterhead_dpd.toml --release` ended in SIGNOFF PASS (29
+checks passed, lock and record among them; frozen, antenna, rebuilt, levels
+and faults not applicable), with nothing pending
+(`runs/release_2_0_signoff.txt`). The figures it compared were recorded in a
+run of their own, since the sign-off command refuses to record in a release
+run. Release 2.0 takes the per-phase saturation flags into the RTL, adds spare
 cells for metal-only ECOs and lays the block out again with the outline, pins,
-pin order and macro places of release 1.0 (the abstract LEF is equal to 1.0's
-byte for byte). On the layout of the flow of commit `babab16`, `make signoff`
-passed every own check and every check of the sign-off command except
-`record`, whose figures were still release 1.0's (run record
-`runs/release_2_0.rst`). The release run from a clean checkout has not been
-run yet.
+pin order and macro places of release 1.0; its abstract LEF equals 1.0's byte
+for byte. The drc check ran under eight further seeds on the same GDS: no
+marker beyond the stock rules, 187 of the 325 windows covered together. The
+release notes (`doc/release_notes.rst`) list the views with their sums, and
+the run record is `runs/release_2_0.rst`. `signoff/pending` is empty and
+therefore absent.
 
 Closed in release 2.0: the flags in the RTL with every 1.1 bench case and one
 new case, coverage and mutants on the new RTL, the spare stage with its
@@ -63,8 +71,11 @@ Open points, none of them a failing check:
 - The plan counted about 70 spare groups. The grid's points along the macro
   keep-outs and the strip's row give 78 (1,170 cells, 154.7 um2), which keeps
   every standard cell within 15 um of a group (worst 14.01 um).
-- The drc check runs on a fifth of the die's windows a run. The windows that
-  further seeds covered are in the run record.
+- The drc check runs on a fifth of the die's windows a run. Nine draws covered
+  187 of the 325 windows; the 138 never drawn lie mostly over the SRAMs and
+  hold 13 of the 78 spare groups.
+- No metal-only ECO has used the spares yet, so the don't-touch handling of an
+  ECO is specified but has not run.
 - The planned size is 31,000 cells, the trial synthesis at `CORR_WIDTH` 8,
   the largest width allowed. The first estimate was 50,000 cells; the
   correlator banks, datapath and control came out smaller than estimated, and
@@ -73,8 +84,9 @@ Open points, none of them a failing check:
 
 ## Targets and results
 
-Figures are from the first sign-off run of release 2.0 on the layout of the
-flow of commit `babab16` unless the source column says otherwise. Figures
+Figures are from the release run of commit `61de8c1` and its own checks,
+which rebuilt the layout of the first 2.0 run bit for bit, unless the source
+column says otherwise. Figures
 marked (estimate) rest on the SRAMs' typical-only view.
 
 | Target | Specification | Measured | Source |
