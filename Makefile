@@ -16,7 +16,9 @@ ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
 SPARES_DEF ?= $(FLOW_DIR)/spares/$(TOP).def
 
 include tools/tools.mk
+include tools/eco.mk
 -include flow/flow.mk
+-include flow/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth counts equiv equiv_layout FORCE
@@ -78,7 +80,7 @@ $(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS ?= 8
 CI_DIR := build/ci
-CI_STEPS := model_tests function_checks enables_rtl detail_place equiv_layout \
+CI_STEPS := model_tests function_checks enables_rtl eco_model_tests eco_function_checks detail_place equiv_layout \
   early_signoff check_floorplan
 
 .PHONY: ci $(filter-out detail_place equiv_layout check_floorplan,$(CI_STEPS))
@@ -108,13 +110,17 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 -include flow/reports.mk
 
 # sign-off
-# Builds the block from the RTL to the GDS, runs the sign-off command on it, and then the
+# Builds release 2.0 from the RTL to the GDS, runs the sign-off command on it, and then the
 # project's own checks: scan shift through every chain of the routed netlist, the four-state
 # reset run of the RTL and the routed netlist, the SRAM enables of the RTL and the routed
 # netlist, the floorplan, spare, scan and Vt rules on the routed DEF, the clock skew and slew
 # report and the hold path report at every corner, and the hand-off views with their
-# read-back, the chip-level trial and the mapper report.
-SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff
+# read-back, the chip-level trial and the mapper report. Then the same for the release 2.1
+# ECO on the 2.0 routed database, with the equivalence of its netlist and the patched RTL
+# and the comparison of the two abstracts.
+SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff \
+  eco eco_equiv eco_gds eco_signoff_run eco_scan_shift_routed eco_xcheck_routed eco_enables eco_routed_rules \
+  eco_clock_report eco_hold_paths eco_handoff eco_abstract_equal
 
 .PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
 
@@ -134,5 +140,5 @@ xcheck_routed: $(ROUTED_DIR)/$(TOP).odb
 
 routed_rules: $(ROUTED_DIR)/$(TOP).odb
 	python3 scripts/dac_order.py --check
-	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def
+	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def $(if $(SPARES_USED),--used $(SPARES_USED))
 	python3 scripts/slvt_share.py $(ROUTED_DIR)/$(TOP).def
