@@ -140,5 +140,5 @@ xcheck_routed: $(ROUTED_DIR)/$(TOP).odb
 
 routed_rules: $(ROUTED_DIR)/$(TOP).odb
 	python3 scripts/dac_order.py --check
-	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def $(if $(SPARES_USED),--used $(SPARES_USED))
+	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def $(if $(SPARES_USED),--used $(SPARES_USED) --base $(SPARES_BASE))
 	python3 scripts/slvt_share.py $(ROUTED_DIR)/$(TOP).def

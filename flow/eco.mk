@@ -115,7 +115,7 @@ ECO_SIGNOFF_REPORT := build/signoff/$(TOP)-eco2/report.json
 ECO_ENABLES_SOURCES := $(addprefix $(ECO_SOURCES)/,tb/peterhead_dpd_tb_pkg.sv tb/peterhead_dpd_tb.sv) \
   tests/enables/enable_check_pkg.sv tests/enables/sram_enable_check.sv
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) ROUTED_STAGE=eco \
-  SPARES_DEF=$(RELEASE_FLOW)/spares/$(TOP).def SPARES_USED=$(ECO_STAGE)/change_list.txt \
+  SPARES_DEF=$(RELEASE_FLOW)/spares/$(TOP).def SPARES_USED=$(ECO_STAGE)/change_list.txt SPARES_BASE=$(ECO_START).def \
   CHECKS_DIR=$(ECO_DIR)/own_checks HANDOFF_DIR=$(ECO_DIR)/handoff \
   RTL_FILES="$(ECO_RTL_FILES)" ENABLES_SOURCES="$(ECO_ENABLES_SOURCES)" XCHECK_BENCH=$(ECO_SOURCES)/tests/xcheck/xcheck_tb.sv \
   SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)

@@ -19,7 +19,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import dac_order  # noqa: E402
 from def_reader import Design, attach_sizes, plain, read_lef_sizes  # noqa: E402
-from spare_list import CELLS, MASTER, SPARE, spare_cells  # noqa: E402
+from spare_list import CELLS, MASTER, SPARE, read_used, spare_cells, unknown_spares  # noqa: E402
 
 TARGET_UTILIZATION = 48.5
 UTILIZATION_TOLERANCE = 0.25
@@ -49,6 +49,13 @@ class Report:
                 print(f"     and {len(problems) - 12} more")
         else:
             print(f"pass {title}{': ' + summary if summary else ''}")
+
+    def figure(self, title, summary):
+        print(f"figure {title}: {summary}")
+
+    def listing(self, lines):
+        for line in lines:
+            print(f"     {line}")
 
 
 def macros(design):
@@ -446,11 +453,11 @@ class Netlist:
         return None, inversions, "a loop"
 
 
-def complete_groups(design):
-    """Bounding box of every group that holds all its cells with the planned masters."""
+def complete_groups(design, used=()):
+    """Bounding box of every group that holds all its cells with the planned masters, none of them used."""
     boxes = {}
     for group, cells in spare_cells(design).items():
-        if set(cells) != set(CELLS):
+        if set(cells) != set(CELLS) or any(c.name in used for c in cells.values()):
             continue
         if any(not MASTER.match(c.master) or MASTER.match(c.master).group(1) != CELLS[cell] for cell, c in cells.items()):
             continue
@@ -481,7 +488,7 @@ def group_kinds(design, boxes):
     return kinds
 
 
-def check_spare_groups(design):
+def check_spare_groups(design, used=()):
     groups = spare_cells(design)
     if not groups:
         return ["no spare cells"], ""
@@ -514,12 +521,17 @@ def check_spare_groups(design):
             problems.append(f"group {group} has its lower-left corner at x{corner[0]}y{corner[1]}")
     kinds = Counter(group_kinds(design, complete_groups(design)).values())
     spread = ", ".join(f"{kinds[kind]} {kind}" for kind in ("lane channel", "south strip", "grid"))
+    if used:
+        complete = len(complete_groups(design, used))
+        state = f"every cell in place, {complete} groups complete and {len(groups) - complete} holding used spares"
+    else:
+        state = "all complete"
     summary = (f"{len(groups)} groups ({spread}), {count} cells, {area:.1f} um2, "
-               f"all complete, threshold {common} as most cells")
+               f"{state}, threshold {common} as most cells")
     return problems, summary
 
 
-def check_spare_ties(design, netlist):
+def check_spare_ties(design, netlist, used=()):
     groups = spare_cells(design)
     if not groups:
         return ["no spare cells"], ""
@@ -529,6 +541,8 @@ def check_spare_ties(design, netlist):
     for group, cells in sorted(groups.items()):
         ties = {cells[tie].name for tie in ("tie0", "tie1") if tie in cells}
         for cell, component in sorted(cells.items()):
+            if component.name in used:
+                continue
             if component.master not in netlist.directions:
                 problems.append(f"{component.name}: no LEF pins for {component.master}")
                 continue
@@ -551,7 +565,8 @@ def check_spare_ties(design, netlist):
                     problems.append(f"{component.name} {pin} is {where}, not on a tie of its group")
                 else:
                     tied += 1
-    return problems, f"{tied} pins on ties of their own group, at most {most} pins a tie"
+    kind = "pins of unused spares" if used else "pins"
+    return problems, f"{tied} {kind} on ties of their own group, at most {most} pins a tie"
 
 
 def check_spare_flops(design, netlist):
@@ -582,8 +597,8 @@ def scan_hop(design, inst, pin):
     return pin == "A" and (inst.startswith("scan_out_gate_") or PASS_THROUGH.match(design.components[inst].master))
 
 
-def check_spare_outputs(design, netlist):
-    spares = [(cell, c) for cells in spare_cells(design).values() for cell, c in cells.items()]
+def check_spare_outputs(design, netlist, used=()):
+    spares = [(cell, c) for cells in spare_cells(design).values() for cell, c in cells.items() if c.name not in used]
     if not spares:
         return ["no spare cells"], ""
     problems = []
@@ -598,7 +613,8 @@ def check_spare_outputs(design, netlist):
                 loads = [(inst, name) for inst, name in loads if not scan_hop(design, inst, name)]
             if loads:
                 problems.append(f"{component.name} {pin} drives {len(loads)} pins, such as {' '.join(loads[0])}")
-    return problems, f"outputs open apart from {hops} scan hops from QN"
+    kind = "outputs of unused spares" if used else "outputs"
+    return problems, f"{kind} open apart from {hops} scan hops from QN"
 
 
 def check_spare_status(design):
@@ -613,8 +629,104 @@ def check_spare_status(design):
     return problems, summary + (" in a routed DEF" if routed else "")
 
 
-def check_spare_reach(design):
-    boxes = complete_groups(design)
+def check_used_spares(design, used, path):
+    problems = unknown_spares(design, used)
+    for name, (master, _) in sorted(used.items()):
+        if SPARE.match(name) and name in design.components and master != design.components[name].master:
+            problems.append(f"{name} is listed as {master or 'no master'}, the DEF has {design.components[name].master}")
+    listing = [f"{name} {master} {role}" for name, (master, role) in used.items()]
+    return problems, f"{len(used)} spares in {path}", listing
+
+
+def used_spares(design, used):
+    spares = [(cell, c) for cells in spare_cells(design).values() for cell, c in cells.items() if c.name in used]
+    return sorted(spares, key=lambda item: item[1].name)
+
+
+def check_used_groups(design, used):
+    listing = []
+    left = 0
+    for group, cells in sorted(spare_cells(design).items()):
+        taken = [cell for cell in CELLS if cell in cells and cells[cell].name in used]
+        if not taken:
+            continue
+        rest = [cell for cell in CELLS if cell in cells and cells[cell].name not in used]
+        left += len(rest)
+        listing.append(f"{group}: used {' '.join(taken)}, left {' '.join(rest) or 'nothing'}")
+    return [], f"{len(listing)} groups, {left} cells left in them", listing
+
+
+def check_used_inputs(design, netlist, used):
+    problems = []
+    driven = 0
+    spares = used_spares(design, used)
+    for _, component in spares:
+        for pin, direction in sorted(netlist.directions.get(component.master, {}).items()):
+            if direction != "INPUT":
+                continue
+            net = netlist.net_of.get((component.name, pin))
+            inst, _ = netlist.driver.get(net, (None, None))
+            if net is None:
+                problems.append(f"{component.name} {pin} is open")
+            elif inst is None:
+                problems.append(f"{component.name} {pin} is on {net}, which has no driver")
+            elif inst != "PIN" and design.components[inst].master.startswith("TIE"):
+                problems.append(f"{component.name} {pin} is still on the tie net {net}")
+            else:
+                driven += 1
+    return problems, f"{driven} input pins of {len(spares)} used spares driven, none on a tie"
+
+
+def check_used_places(base, design, used):
+    problems = []
+    spares = used_spares(design, used)
+    for _, component in spares:
+        before = base.components.get(component.name)
+        if before is None:
+            problems.append(f"{component.name} is not in {base.path}")
+            continue
+        now = (component.master, component.x, component.y, component.orient, component.status)
+        then = (before.master, before.x, before.y, before.orient, before.status)
+        if now != then:
+            problems.append(f"{component.name} is {now[0]} at ({design.um(now[1]):.3f}, {design.um(now[2]):.3f}) "
+                            f"{now[3]} {now[4]}, was {then[0]} at ({base.um(then[1]):.3f}, {base.um(then[2]):.3f}) "
+                            f"{then[3]} {then[4]}")
+        elif component.status not in ("FIXED", "FIRM"):
+            problems.append(f"{component.name} is {component.status}, not fixed")
+    statuses = Counter(c.status for _, c in spares)
+    summary = ", ".join(f"{count} {status}" for status, count in sorted(statuses.items()))
+    return problems, f"masters, places and orientation of {base.path}, {summary}"
+
+
+def check_used_flops(base, base_netlist, design, netlist, used):
+    flops = [c for cell, c in used_spares(design, used) if cell.startswith("flop")]
+    if not flops:
+        return [], "no flops used"
+    problems = []
+    for flop in flops:
+        for pin in ("CLK", "SE"):
+            then = base_netlist.net_of.get((flop.name, pin))
+            now = netlist.net_of.get((flop.name, pin))
+            if now != then:
+                problems.append(f"{flop.name} {pin} is on {now}, was on {then}")
+        port, inversions, stop = netlist.source(netlist.net_of.get((flop.name, "CLK")))
+        if port != "clk" or inversions % 2:
+            problems.append(f"{flop.name} CLK is not on the ungated clk (stops at {stop or port})")
+
+        # the hop to the next element of the chain, as the release stitched it
+        hops = [term for term in base_netlist.loads(flop.name, "QN") if scan_hop(base, *term)]
+        if not hops:
+            problems.append(f"{flop.name} QN drives no scan hop in {base.path}")
+        loads = netlist.loads(flop.name, "QN")
+        for inst, pin in hops:
+            if (inst, pin) not in loads:
+                problems.append(f"{flop.name} QN no longer drives {inst} {pin}")
+    return problems, (f"{len(flops)} flops on the CLK and SE nets of {base.path}, clocked from the ungated clk, "
+                      f"QN driving the next element of the chain")
+
+
+def check_spare_reach(design, used=()):
+    boxes = complete_groups(design, used)
     if not boxes:
         return ["no complete spare group"], ""
     centres = [((b[0] + b[2]) / 2, (b[1] + b[3]) / 2, group) for group, b in boxes.items()]
@@ -653,6 +765,9 @@ def main():
     parser.add_argument("--spec", default=str(root / "doc" / "specification.rst"))
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
+    parser.add_argument("--used", help="change list of a metal-only ECO, naming the spares that it used")
+    parser.add_argument("--base", help="routed DEF that the ECO started from, by default the route stage's "
+                                       "DEF beside the spare stage's")
     args = parser.parse_args()
 
     try:
@@ -671,6 +786,23 @@ def main():
         return 1
     netlist = Netlist(placed, directions)
 
+    # The used spares are held to the routed release that the ECO started from, because the
+    # spare stage's DEF has neither the clock tree nor the scan hops.
+    used = {}
+    if args.used:
+        base_path = args.base or str(Path(args.spares).parent.parent / "route" / Path(args.spares).name)
+        try:
+            used = read_used(args.used)
+        except (OSError, ValueError) as error:
+            print(f"FAIL cannot read the used spares: {error}")
+            return 1
+        try:
+            base = Design(base_path)
+        except (OSError, ValueError, AttributeError) as error:
+            print(f"FAIL cannot read the layout that the ECO started from: {error}")
+            return 1
+        base_netlist = Netlist(base, directions)
+
     report = Report()
     report.check("outline", *check_outline(placed))
     report.check("utilization after the spare stage", *check_utilization(floorplan, sizes))
@@ -679,12 +811,34 @@ def main():
     report.check("pin sides and order", *check_pins(placed, Path(args.spec)))
     report.check("routing layers", *check_layers(placed, args.flow))
     report.check("scan chains", *check_scan(placed))
-    report.check("spare groups", *check_spare_groups(placed))
-    report.check("spare ties", *check_spare_ties(placed, netlist))
+    if not used:
+        report.check("spare groups", *check_spare_groups(placed))
+        report.check("spare ties", *check_spare_ties(placed, netlist))
+        report.check("spare flops", *check_spare_flops(placed, netlist))
+        report.check("spare outputs", *check_spare_outputs(placed, netlist))
+        report.check("spare placement status", *check_spare_status(placed))
+        report.check("distance to a complete spare group", *check_spare_reach(placed))
+        return 1 if report.failed else 0
+
+    problems, summary, listing = check_used_spares(placed, used, args.used)
+    report.check("used spares", problems, summary)
+    report.listing(listing)
+    report.check("spare groups", *check_spare_groups(placed, used))
+    problems, summary, listing = check_used_groups(placed, used)
+    report.check("groups holding used spares", problems, summary)
+    report.listing(listing)
+    report.check("spare ties", *check_spare_ties(placed, netlist, used))
+    report.check("used spare inputs", *check_used_inputs(placed, netlist, used))
     report.check("spare flops", *check_spare_flops(placed, netlist))
-    report.check("spare outputs", *check_spare_outputs(placed, netlist))
+    report.check("used spare flops", *check_used_flops(base, base_netlist, placed, netlist, used))
+    report.check("spare outputs", *check_spare_outputs(placed, netlist, used))
     report.check("spare placement status", *check_spare_status(placed))
-    report.check("distance to a complete spare group", *check_spare_reach(placed))
+    report.check("used spare places", *check_used_places(base, placed, used))
+
+    # Every group that lends a cell to the ECO stops counting as complete, so the 15 um reach
+    # is reported here and not held as a rule.
+    problems, summary = check_spare_reach(placed, used)
+    report.figure("distance to a complete spare group", problems[0] if problems else summary)
     return 1 if report.failed else 0
 
 

@@ -2,6 +2,10 @@
 """Windows that the sign-off drc runs checked, and how many they cover together.
 
     $PYTHON_EXE scripts/drc_windows.py build/flow/route/peterhead_dpd.def build/signoff/peterhead_dpd ...
+    $PYTHON_EXE scripts/drc_windows.py --require WINDOWS.txt ROUTED.def RUN...
+
+With --require, the windows on the 'required:' line of WINDOWS.txt (scripts/eco_windows.py
+writes it) are counted against the draws too, and those that no run drew are listed.
 
 Each folder is the output of one run of the drc check on that routed DEF. Every window GDS
 that the run wrote is placed on the die's grid of 25 x 13 windows, at the place whose
@@ -116,6 +120,19 @@ def read_run(folder, cells):
 
 
 def main(arguments):
+    required = None
+    if arguments[:1] == ["--require"]:
+        try:
+            lines = [l for l in Path(arguments[1]).read_text().splitlines() if l.startswith("required: ")]
+            if len(lines) != 1:
+                raise ValueError("no single 'required:' line")
+            required = {tuple(int(v) for v in item.split(",")) for item in lines[0].split()[1:]}
+            if not required or any(not (0 <= c < COLUMNS and 0 <= r < ROWS) for c, r in required):
+                raise ValueError("no window, or one off the grid")
+        except (OSError, ValueError, IndexError) as error:
+            print(f"FAIL cannot read the required windows: {error}")
+            return 1
+        arguments = arguments[2:]
     if len(arguments) < 2:
         print("FAIL give the routed DEF and at least one drc run")
         return 1
@@ -140,6 +157,10 @@ def main(arguments):
     print(f"windows covered together: {len(covered)} of {COLUMNS * ROWS}")
     missed = sorted(set((c, r) for c in range(COLUMNS) for r in range(ROWS)) - covered, key=lambda p: (p[1], p[0]))
     print("never drawn (column, row from the south-west corner): " + " ".join(f"{c},{r}" for c, r in missed))
+    if required is not None:
+        left = sorted(required - covered, key=lambda p: (p[1], p[0]))
+        print(f"required windows covered: {len(required & covered)} of {len(required)}")
+        print("required windows not drawn: " + (" ".join(f"{c},{r}" for c, r in left) if left else "none"))
     return 0
 
 
