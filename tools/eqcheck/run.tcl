@@ -1,6 +1,8 @@
-# tclsh tools/eqcheck/run.tcl -work DIR -synth DIR -netlist FILE [-scan -width N -sources {FILES}] [-threads N] [-wall S]
+# tclsh tools/eqcheck/run.tcl -work DIR -synth DIR -netlist FILE [-scan -width N -sources {FILES}] [-rename FILE] [-threads N] [-wall S]
 # Proves a netlist equal to the rtl reference that synthesis wrote, with its stages as hints.
 # With -scan the netlist holds stitched chains: scan_en is held low and scan_out is taken off both sides.
+# -rename gives registers of the netlist the names of the rtl's, one 'netlist_name rtl_name' a line,
+# for flops of an ECO that keep the names of the spare cells that they were made from.
 
 set top peterhead_dpd
 set threads 4
@@ -8,6 +10,7 @@ set wall 3600
 set scan 0
 set width 8
 set sources {}
+set rename ""
 for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
     switch -- $word {
@@ -19,6 +22,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
         -width { set width [lindex $argv [incr i]] }
         -sources { set sources [lindex $argv [incr i]] }
         -scan { set scan 1 }
+        -rename { set rename [lindex $argv [incr i]] }
         default { puts stderr "unknown argument $word"; exit 5 }
     }
 }
@@ -48,6 +52,20 @@ if {$scan} {
     close $channel
     regsub {,\s*scan_out\s*\)\s*;} $text ");" text
     regsub {\n(\s*)output(\s*\[15:0\]\s*scan_out\s*;)} $text "\n\\1wire\\2" text
+    if {$rename ne ""} {
+        set names [open $rename]
+        foreach line [split [read $names] "\n"] {
+            if {[llength $line] != 2} {
+                continue
+            }
+            lassign $line from to
+            if {[regsub -all "(\\s)[string map {. \\. [ \\[ ] \\] $ \\$} $from](\\s+\\()" $text "\\1\\\\$to \\2" text] != 1} {
+                puts stderr "rename: $from is not one instance of the netlist"
+                exit 5
+            }
+        }
+        close $names
+    }
     set channel [open $work/in/netlist.v w]
     puts -nonewline $channel $text
     close $channel
