@@ -119,7 +119,7 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 # ECO on the 2.0 routed database, with the equivalence of its netlist and the patched RTL
 # and the comparison of the two abstracts.
 SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff \
-  eco eco_equiv eco_gds eco_signoff_run eco_scan_shift_routed eco_xcheck_routed eco_enables eco_routed_rules \
+  eco eco_windows eco_equiv eco_gds eco_signoff_run eco_scan_shift_routed eco_xcheck_routed eco_enables eco_routed_rules \
   eco_clock_report eco_hold_paths eco_handoff eco_abstract_equal
 
 .PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules

@@ -133,3 +133,23 @@ eco_signoff_run: eco_gds $(ECO_SYNTH_NETLIST)
 eco_abstract_equal: handoff eco_handoff
 	cmp $(HANDOFF_DIR)/$(TOP).lef $(ECO_DIR)/handoff/$(TOP).lef
 	@echo "abstract: the release 2.1 LEF equals release 2.0's"
+
+# drc windows that hold the change, and the masks that it touches
+.PHONY: eco_windows
+
+eco_windows: $(ECO_DIR)/changed_windows.txt
+
+$(ECO_DIR)/changed_windows.txt: $(ECO_LAYOUT).odb scripts/eco_windows.py
+	python3 scripts/eco_windows.py --start $(ECO_START).def --eco $(ECO_LAYOUT).def --used $(ECO_STAGE)/change_list.txt -o $@
+
+# picture of the ECO: used spares and the wiring of the edited nets
+ECO_PICTURE := doc/layout_eco.png
+.PHONY: eco_picture
+
+eco_picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_LAYOUT).odb flow/picture_eco.tcl
+	PICTURE_DEF=$(ECO_LAYOUT).def PICTURE_USED=$(ECO_STAGE)/change_list.txt PICTURE_NETS=$(ECO_STAGE)/edited_nets.txt \
+	  PICTURE_FILE=$(ECO_STAGE)/layout.png QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture_eco.tcl \
+	  > $(ECO_STAGE)/picture.log 2>&1
+	magick $(ECO_STAGE)/layout.png -colors 16 -strip $@
