@@ -74,7 +74,7 @@ $(ECO_DIR)/taps.tcl: $(ECO_DIR)/taps.sha256
 
 $(ECO_STAGE)/inputs.sha256: $(ECO_START).odb $(ECO_DIR)/taps.tcl FORCE
 	$(call stamp,$(ECO_START).def eco/base_digest.txt $(ECO_DIR)/taps.tcl $(ECO_WINDOWS) scripts/base_digest.py \
-	  scripts/eco_splice.py flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/common.tcl,$(LAYOUT_SETTINGS))
+	  scripts/eco_splice.py flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_shift.tcl flow/common.tcl,$(LAYOUT_SETTINGS))
 
 $(ECO_LAYOUT).odb: $(ECO_STAGE)/inputs.sha256
 	@echo "layout: eco"
@@ -92,7 +92,13 @@ $(ECO_LAYOUT).odb: $(ECO_STAGE)/inputs.sha256
 	@/usr/bin/time -a -f "eco final: %e s, peak %M kB" -o $(ECO_STAGE)/usage.txt \
 	  env FLOW_DIR=$(ECO_FLOW) ECO_START=$(ECO_START).def $(PNR) -log $(ECO_STAGE)/final.log flow/eco_final.tcl \
 	  > $(ECO_STAGE)/final_stdout.txt 2>&1 || { tail -n 30 $(ECO_STAGE)/final_stdout.txt; exit 1; }
+	@/usr/bin/time -a -f "eco shift timing: %e s, peak %M kB" -o $(ECO_STAGE)/usage.txt \
+	  env FLOW_DIR=$(ECO_FLOW) SDC_FILE=constraints/shift.sdc $(PNR) -log $(ECO_STAGE)/shift.log flow/eco_shift.tcl \
+	  > $(ECO_STAGE)/shift_stdout.txt 2>&1 || { tail -n 30 $(ECO_STAGE)/shift_stdout.txt; exit 1; }
 	python3 scripts/base_digest.py $(ECO_LAYOUT).def --check eco/base_digest.txt
+	@cat $(ECO_STAGE)/change_list.txt
+	@echo "timing, functional mode:"; cat $(ECO_STAGE)/timing.rpt | head -n 8
+	@echo "timing, scan shift:"; head -n 8 $(ECO_STAGE)/shift/timing.rpt
 	@cat $(ECO_STAGE)/usage.txt
 
 # equivalence of the ECO netlist with the patched rtl
