@@ -8,8 +8,8 @@ $(SYNTH) tools/synth.tcl -out $(1) -width $(CORR_WIDTH) -threads $(SYNTH_THREADS
 endef
 
 # equivalence of the ECO netlist with the patched rtl: $(1) work folder, $(2) synthesis folder,
-# $(3) netlist, $(4) sources
+# $(3) netlist, $(4) sources, $(5) names of the rtl's registers for the ECO's flops
 define eco_equiv_step
 tclsh tools/eqcheck/run.tcl -scan -work $(1) -synth $(2) -netlist $(3) -width $(CORR_WIDTH) -sources "$(4)" \
-  -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S)
+  -rename $(5) -threads $(EQUIV_THREADS) -wall $(EQUIV_WALL_S)
 endef
