@@ -111,7 +111,7 @@ $(ECO_DIR)/equiv/inputs.sha256: $(ECO_LAYOUT).odb $(ECO_SYNTH_NETLIST) FORCE
 
 $(ECO_DIR)/equiv/pass: $(ECO_DIR)/equiv/inputs.sha256
 	@rm -f $@
-	$(call eco_equiv_step,$(ECO_DIR)/equiv,$(ECO_SYNTH_DIR),$(ECO_LAYOUT).v,$(ECO_RTL_FILES))
+	$(call eco_equiv_step,$(ECO_DIR)/equiv,$(ECO_SYNTH_DIR),$(ECO_LAYOUT).v,$(ECO_RTL_FILES),$(ECO_STAGE)/register_names.txt)
 	@touch $@
 
 # sign-off of the ECO and the project's own checks on its layout

@@ -376,6 +376,17 @@ foreach entry $edited {
 close $list
 puts "eco: [dict size $used] spares used, [llength $changes] pin changes, [llength $edited] nets edited"
 
+# the rtl's register that each used flop stands for, for the equivalence job
+set rtl_names {pair_saturated0 u_datapath.pair_saturated[0] pair_saturated1 u_datapath.pair_saturated[1]
+    pair_saturated2 u_datapath.pair_saturated[2] pair_saturated3 u_datapath.pair_saturated[3]
+    window_write u_monitor.u_capture.window_write window_taken u_monitor.u_capture.window_taken
+    clipped u_monitor.u_capture.clipped}
+set names_file [open $dir/register_names.txt w]
+dict for {role name} $rtl_names {
+    puts $names_file "[[dict get $role_inst $role] getName] $name"
+}
+close $names_file
+
 set edited_file [open $dir/edited_nets.txt w]
 puts $edited_file [join [lmap entry $edited { lindex $entry 0 }] "\n"]
 close $edited_file
