@@ -261,3 +261,84 @@ specification or in the flow.
        the floorplan check reads the DEF written by the spare stage.
      - the utilization that the floorplan check reads from the DEF of the
        spare stage (48.61%, 0.55 points of it spares and 0.08 the flags)
+
+Release 2.1
+-----------
+
+Release 2.1 adds the ``CLIPPED`` status bit as a metal-only ECO on the routed
+database of release 2.0. Its plan was read against the requirements and the
+plan's section on release 2.1, and five faults were shown with a failing case.
+Each fix is in the specification, the interface document or the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The frozen check compares the ECO with the 2.0 database that make
+       rebuilds. If the rebuild differs from the released layout (another
+       thread count or tool build moves one cell a site), the check passes
+       while the 2.1 metal no longer fits the 2.0 base masks.
+     - high
+     - The ECO stage stops unless the rebuilt 2.0 routed DEF has the digest of
+       the released layout's base content (every instance with its master,
+       placement status, place and orientation, fill, decaps and taps
+       included), committed as text with its generator. The thread count of
+       the layout steps is pinned.
+     - the digest comparison at the start of the ECO stage, which stopped the
+       stage on a copy of the 2.0 DEF with one decap moved by one site
+   * - T2
+     - Lane 3 saturates in word E − 1 and ``mute`` rises in word E, so the
+       capture ends with ``ERROR``. No window is open and no correlation runs,
+       so an ``ARM`` taken at E + 2 is accepted and clears ``CLIPPED``. The
+       set of word E − 1 is still in the alignment flops and loads after the
+       clear, so the bit reads 1 before the new window opens.
+     - medium
+     - The accepted arm cancels every set still in flight from the previous
+       window.
+     - bench ``+test=clipped``: an ``ARM`` accepted at every offset from
+       the write handshake after a window that ends with an error (``mute``
+       or ``obs_valid``, both ``aclk`` phases), with a saturation in its last
+       counted word. A copy that holds the set two more edges fails it. In
+       this design the earliest accepted arm comes one edge after the last
+       counted word reaches the bit, so copies without the cancellation, or
+       with the set winning over the clear, pass every port test; the
+       equivalence checks hold the layout to the RTL's guard
+   * - T3
+     - A clear copied from ``ERROR`` and ``DONE`` may include refused
+       requests, since those bits are 0 whenever an arm is refused and no 2.0
+       test tells the two apart. Word 10 saturates, a refused ``ARM`` during
+       the window clears ``CLIPPED``, and firmware adapts on clipped
+       residuals.
+     - medium
+     - The clear is the accepted-arm term that sets ``ARMED``. A refused arm
+       leaves the bit.
+     - bench ``+test=clipped``: a refused ``ARM`` during the window and
+       during correlation
+   * - T4
+     - The drc check draws a fifth of the windows, weighted by signal wire. A
+       window over a table SRAM holding only straps and one new wire is
+       rarely drawn, and listing it is not checking it.
+     - medium
+     - Spares are chosen in windows that the 2.0 draws covered where the reach
+       allows, and drc runs under further seeds until every window with a
+       changed wire or a used spare is drawn. A window still undrawn after 24
+       draws in all is stated as not checked.
+     - the drc check under further seeds on the ECO GDS, counted against the
+       windows that ``scripts/eco_windows.py`` lists
+   * - T5
+     - A ``nets_rerouted`` bound taken from a trial run includes whatever
+       untouched nets the trial's router ripped up, so a release run that
+       moves the same nets passes unexplained.
+     - low
+     - The bound is the count of nets that the ECO stage edits, from its
+       printed change list, plus the neighbours that the router had to move,
+       each named in the run record with its reason.
+     - the sign-off goal ``nets_rerouted`` of at most 65, the nets of the
+       change list; the router routes only those nets, so no neighbour moves
+

@@ -189,7 +189,7 @@ Registers
    * - ``ID``
      - 31:0
      - ``ID``
-     - 0x50440200
+     - 0x50440210
      - block identification, 0x5044 and the release
    * - ``CONTROL``
      - 0
@@ -231,6 +231,12 @@ Registers
      - ``DONE``
      - 0
      - the last snapshot was correlated; cleared by the next arm
+   * - ``STATUS``
+     - 5
+     - ``CLIPPED``
+     - 0
+     - a word of the last index window saturated a lane; cleared by an accepted
+       arm
    * - ``SATURATION``
      - 7:0
      - ``SAT``
@@ -268,6 +274,8 @@ each release reads its own value.
      - 0x50440110
    * - 2.0
      - 0x50440200
+   * - 2.1
+     - 0x50440210
 
 Saturation flags
 ~~~~~~~~~~~~~~~~
@@ -300,6 +308,36 @@ clear of that bit takes effect wins, and the bit stays set.
 ``rst_n`` clears all eight bits from the first ``clk`` edge at which the core
 reset is active. No bit is set during the core reset or before the first word
 taken after it reaches stage 5. ``aresetn`` alone leaves every bit as it is.
+
+Clipping flag
+~~~~~~~~~~~~~
+
+``CLIPPED`` (``STATUS`` bit 5, release 2.1) is set when a word of the index
+window, index words 0 to 255, saturates any lane, with the same term as
+``SATURATION``: the rounded sum *u* lies outside −8,192 to 8,191 and the word
+is not muted. Words before index word 0 and after index word 255 never set it.
+When a capture ends with ``ERROR``, only the index words before the word whose
+check failed count (see *Clipping flag* in the specification). Firmware that
+adapts the tables can therefore discard a snapshot with ``CLIPPED`` set.
+
+The word that the input register takes at ``clk`` edge *n* sets the bit at
+edge *n* + 5. A read returns it when its ``s_axi_rvalid`` rises at edge *n* + 6
+or later, so the first read that can return it has ``s_axi_rvalid`` rising 6
+core cycles after the word if edge *n* is an ``aclk`` edge, and 7 cycles after
+it otherwise. A read whose ``s_axi_rvalid`` rises at edge *n* + 5 returns the
+old value.
+
+When *r* is not 0, an invalid observation word *k* ends the capture at word
+*k* − 1, since residual word *k* − 1 − *q* takes lanes from it, and a
+saturation in word *k* − 1 then does not count.
+
+An accepted ``ARM`` clears the bit at the ``clk`` edge that sets ``ARMED``,
+and no word of the previous capture sets it after that edge. With the core
+out of reset, ``ARMED`` is set at the fourth ``clk`` edge after the ``aclk``
+edge of the write handshake. A refused ``ARM`` (SLVERR) leaves the bit.
+Writes to ``STATUS`` are ignored. ``rst_n`` clears the bit from the first
+``clk`` edge at which the core reset is active, and ``aresetn`` alone leaves
+it.
 
 Correlator results
 ~~~~~~~~~~~~~~~~~~
@@ -389,6 +427,18 @@ Outcomes of concurrent requests
    * - ``aresetn`` alone during a ``SATURATION`` write
      - no response; the clear is either done in full or not at all, and
        saturating words go on setting flags
+   * - ``ARM`` accepted after a capture that ended with ``ERROR``, while
+       words of its index window are still on their way to ``CLIPPED``
+     - ``CLIPPED`` is cleared at the edge that sets ``ARMED`` and stays clear;
+       none of those words sets it
+   * - ``ARM`` refused (SLVERR) while ``CLIPPED`` is set
+     - ``CLIPPED`` stays set
+   * - a saturating window word reaching ``CLIPPED`` at the edge at which an
+       accepted ``ARM`` clears it
+     - the bit is clear
+   * - a ``STATUS`` read whose ``s_axi_rvalid`` rises at the edge that sets
+       ``CLIPPED``
+     - the old value; the next read returns the bit
    * - ``DELAY`` written while a capture runs
      - the running capture keeps the delay copied at arming
    * - ``rst_n`` alone while a transfer waits for the core

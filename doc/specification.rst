@@ -102,7 +102,7 @@ What a reset does
    * - Correlator results
      - cleared to zero
      - unchanged
-   * - Saturation flags
+   * - Saturation flags, clipping flag
      - cleared
      - unchanged
    * - Table and capture SRAM contents
@@ -238,6 +238,54 @@ saturates its lane at that edge sets the flag again, so no saturation is lost.
 A core reset clears every flag. ``aresetn`` alone leaves them. The register's
 bits and the cycle counts as seen at the ports are given in the interface
 document.
+
+Clipping flag
+~~~~~~~~~~~~~
+
+Release 2.1 adds ``CLIPPED``, bit 5 of ``STATUS``, so that firmware can
+discard a snapshot in which the DAC clipped. The saturation flags cannot tell
+this, since they also collect saturations outside the index window and stay
+set until firmware clears them.
+
+``CLIPPED`` is set when any lane's rounded sum *u* lies outside −8,192 to
+8,191 (the set term of the saturation flags, so a muted word never counts) in
+a word of the index window, index words 0 to 255, of a capture. Words before
+index word 0 and after index word 255 never set it.
+
+A capture checks one word a core cycle, in order. The check of word *w*
+covers ``duc_valid`` and ``mute`` of input word *w* and, for *w* from *q* on
+while the residual window lasts, ``obs_valid`` of the observation words that
+form residual word *w* − *q* (observation word *w*, and *w* + 1 when *r* is
+not 0). If the check of word *E* fails, the capture ends with ``ERROR``, and
+``CLIPPED`` counts index words 0 to *E* − 1 only (all 256 when *E* lies after
+the index window). Word *E* itself does not count. When *r* is not 0, an
+invalid observation word *k* fails the check of word *k* − 1, so *E* is
+*k* − 1.
+
+The bit loads at the fifth ``clk`` edge after the input register takes its
+word, one edge after the saturation flags: each pair of lanes has a register
+at the mouth of its lane channel that loads with the flags, and the bit sits
+by the capture control, which delays the index write to the same word. A
+read samples the bit at the ``aclk`` edge at which ``s_axi_rvalid`` rises, so
+the bit is first returned 6 or 7 core cycles after its word was taken, by the
+phase of ``aclk``: 6 when the word was taken at an ``aclk`` edge, 7 when it
+was not, because the fifth edge is then an ``aclk`` edge and still samples
+the old value. The path from the bit to the read data is a single-cycle path
+between the clocks.
+
+The bit is cleared by an accepted arm only: the ``clk`` edge at which the
+core takes an arm request while idle, the edge that sets ``ARMED``, clears
+it. An arm that is refused with SLVERR (armed, capturing or correlating)
+leaves it. The accepted arm also cancels every set still in flight from the
+previous capture, and a set and an accepted arm at the same edge leave the
+bit clear. In this design the cancellation has no effect that the ports can
+show: a capture that ends with an error leaves the capturing state at the
+third edge after its error word, and the earliest arm that the core can
+accept then sets ``ARMED`` two edges later, one edge after the last counted
+word has reached the bit. The guard keeps the rule independent of those
+latencies. ``rst_n`` clears the bit from the first ``clk`` edge at which the
+core reset is active, and ``aresetn`` alone leaves it. Writes to ``STATUS``
+are ignored as before.
 
 Mute
 ~~~~
@@ -643,6 +691,44 @@ chains stay as they are. Instances are named ``spare_<group>_<cell>``, where
 the group is ``x<X>y<Y>`` from its lower-left corner in whole micrometres, so
 that an ECO finds the nearest group by query. The integration notes list every
 spare with its place.
+
+Release 2.1 ECO
+~~~~~~~~~~~~~~~
+
+Release 2.1 builds ``CLIPPED`` from spare cells and new metal on the routed
+database of release 2.0. Every instance keeps its master, place and
+orientation, fill, decaps and taps included, so the 2.1 layout uses the 2.0
+base masks. The ECO stage starts only when the 2.0 routed DEF that make
+rebuilds has the digest of the released layout's base content, which is
+committed with its generator. It stops on any other.
+
+The logic is mapped by hand, in 7 flops and 18 gates. Each lane pair's set
+term is an AO22 of the two lanes' overflow and inverted mute terms, loaded
+into a flop of the group at the mouth of its lane channel. The four flops'
+inverted outputs are combined westward along the north band, two channels at
+a time (a NAND2, an inverter and a NOR2 in the channels, a NAND2 at lane
+pair 0), and a spare BUFx4 repeats the result halfway to the capture
+control, since that run is about 70 um. By the capture control, one flop
+delays the index write, a NAND2 and a NOR2 qualify it with the error flag and
+the accepted arm, a second flop holds the result, and the sticky flop's next
+state is an AOI22 of its own inverted output, the set term and the clear
+(core reset or accepted arm, an OAI22 used as a NAND2). Two AO22 gates add
+the bit and the ``ID`` term to the read data of bits 5 and 4, whose AO32 load
+gates move their two data pins to the new nets. Terms without names in the
+netlist (lane overflow, accepted arm, index write, register decodes) are
+found by simulating the 2.0 netlist on random states. The spares are chosen
+by query near the nets that they join, each spare flop among those clocked
+from ``clk``'s ungated branch, and a spare in a drc window that no release 2.0
+draw covered costs 20 um more in the choice.
+
+A used spare has its don't-touch lifted while it is wired and set again, and
+its tie pins disconnected. Nothing else of the base leaves its net but the two
+AO32 pins of each read data bit. The edited nets lose their wires and are
+routed in a scratch copy of the layout in which every other net is held as
+fixed special wiring, so the router can move nothing else, and their wiring is
+spliced into the edited layout. M8, M9 and their vias carry only the power
+grid and are not touched. The stage writes its change list and then extracts
+and times every endpoint at SS and FF.
 
 Clock tree
 ----------
