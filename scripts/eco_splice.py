@@ -7,6 +7,10 @@ PATCHED.def is the layout after the edits, with the edited nets unrouted. ROUTED
 scratch copy in which only those nets were routed. Every other line of PATCHED.def is kept
 as it is. Exits 1 when an edited net is missing from either file, has no wiring in
 ROUTED.def, or joins other pins there.
+
+The supply pins move to the end of the PINS section. The release 2.0 database created them
+after the signal ports, and a database read from this DEF then lists its ports in the same
+order, so the abstract LEF that is written from it keeps release 2.0's pin order.
 """
 import argparse
 import re
@@ -33,6 +37,18 @@ def entries(body):
 def pins(entry):
     head = entry.split('+')[0]
     return sorted(re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head))
+
+
+def supplies_last(text, path):
+    match = re.search(r'^PINS (\d+) ;\n(.*?)^END PINS\n', text, re.M | re.S)
+    if not match:
+        sys.exit(f'eco_splice: {path} has no PINS section')
+    pins = [p for p in re.split(r'(?m)^(?=\s*- )', match.group(2)) if p.strip()]
+    supplies = [p for p in pins if re.search(r'\+ USE (POWER|GROUND)', p)]
+    if len(supplies) != 2:
+        sys.exit(f'eco_splice: {path} has {len(supplies)} supply pins, not two')
+    ordered = [p for p in pins if p not in supplies] + supplies
+    return text[:match.start(2)] + ''.join(ordered) + text[match.end(2):]
 
 
 def main():
@@ -69,6 +85,7 @@ def main():
         body = body.replace(edited[key], routed[key], 1)
 
     text = edited_text[:edited_match.start(2)] + body + edited_text[edited_match.end(2):]
+    text = supplies_last(text, args.edited)
     with open(args.output, 'w') as f:
         f.write(text)
     print(f'eco_splice: wiring of {len(names)} nets spliced into {args.output}')
