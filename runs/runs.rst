@@ -195,3 +195,34 @@ file named in the last column.
        windows)
      - 5,717.4
      - ``release_2_0.rst``
+   * - release 2.1 ECO stage, first run: 25 spares wired, 65 nets routed
+       alone
+     - ``13bca01``
+     - ECO, 0 route markers
+     - +17.7 (flow, ECO stage)
+     - 0
+     - +8.0 (flow, ECO stage)
+     - 0
+     - 0 router
+     - 5,717.4
+     - ``release_2_1.rst``
+   * - release 2.1, first whole sign-off of ``peterhead_dpd-eco2``
+     - ``6b6c059``
+     - ECO GDS, SIGNOFF FAIL (record alone)
+     - +27.7 (sign-off)
+     - 0
+     - +7.53 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,717.4
+     - ``release_2_1.rst``
+   * - release 2.1, ``--record`` run of ``peterhead_dpd-eco2``
+     - ``4788c9b`` layout
+     - ECO GDS, SIGNOFF PASS
+     - +27.7 (sign-off)
+     - 0
+     - +7.53 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 5,717.4
+     - ``release_2_1.rst``
