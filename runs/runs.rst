@@ -217,12 +217,24 @@ file named in the last column.
      - 5,717.4
      - ``release_2_1.rst``
    * - release 2.1, ``--record`` run of ``peterhead_dpd-eco2``
-     - ``4788c9b`` layout
+     - ``5ef4dd7``
      - ECO GDS, SIGNOFF PASS
      - +27.7 (sign-off)
      - 0
      - +7.53 (sign-off)
      - 0
      - 0 router, 0 deck beyond the stock rules
+     - 5,717.4
+     - ``release_2_1.rst``
+   * - release 2.1, ``--release`` run of both configurations from a clean
+       checkout; drc under eleven further seeds
+     - ``5ef4dd7``
+     - GDS of 2.0 and 2.1, SIGNOFF PASS both, views
+     - +27.7 (sign-off)
+     - 0
+     - +7.53 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules in 12 draws (48 of 55 windows
+       with a change)
      - 5,717.4
      - ``release_2_1.rst``
