@@ -1,6 +1,10 @@
 TOP := peterhead_dpd
 CORR_WIDTH ?= 8
 
+# The layout is built for the 1.47456 GHz grade and signed off at both grades. The constraint
+# files take the core period in ps from CORE_PERIOD.
+export CORE_PERIOD ?= 678.1
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl)
 
@@ -16,9 +20,7 @@ ROUTED_DIR = $(FLOW_DIR)/$(ROUTED_STAGE)
 SPARES_DEF ?= $(FLOW_DIR)/spares/$(TOP).def
 
 include tools/tools.mk
-include tools/eco.mk
 -include flow/flow.mk
--include flow/eco.mk
 
 .DEFAULT_GOAL := synth
 .PHONY: synth counts equiv equiv_layout FORCE
@@ -78,10 +80,11 @@ $(LAYOUT_EQUIV_DIR)/pass: $(LAYOUT_EQUIV_DIR)/inputs.sha256 $(SYNTH_NETLIST)
 # equivalence of the placed netlist, the early sign-off run on the placed DEF and
 # the floorplan rules, each reported on its own by scripts/run_steps.sh.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG_1474 := signoff/$(TOP)_1474.toml
 SIGNOFF_JOBS ?= 8
 CI_DIR := build/ci
-CI_STEPS := model_tests function_checks enables_rtl eco_model_tests eco_function_checks detail_place equiv_layout \
-  early_signoff check_floorplan
+CI_STEPS := model_tests function_checks function_checks_1474 enables_rtl detail_place equiv_layout \
+  early_signoff early_signoff_1474 check_floorplan
 
 .PHONY: ci $(filter-out detail_place equiv_layout check_floorplan,$(CI_STEPS))
 
@@ -94,12 +97,18 @@ model_tests:
 function_checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function
 
+function_checks_1474:
+	signoff run $(SIGNOFF_CONFIG_1474) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/function_1474
+
 # the SRAM enables at the macro pins, on the rtl alone
 enables_rtl:
 	$(MAKE) --no-print-directory enables ENABLES_NETLIST=
 
 early_signoff: $(FLOW_DIR)/detail_place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place/$(TOP).def --out $(CI_DIR)/early
+
+early_signoff_1474: $(FLOW_DIR)/detail_place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG_1474) --early $(FLOW_DIR)/detail_place/$(TOP).def --out $(CI_DIR)/early_1474
 
 # the placed netlist is written by the detailed placement stage
 build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
@@ -110,29 +119,29 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 -include flow/reports.mk
 
 # sign-off
-# Builds release 2.0 from the RTL to the GDS, runs the sign-off command on it, and then the
-# project's own checks: scan shift through every chain of the routed netlist, the four-state
-# reset run of the RTL and the routed netlist, the SRAM enables of the RTL and the routed
-# netlist, the floorplan, spare, scan and Vt rules on the routed DEF, the clock skew and slew
-# report and the hold path report at every corner, and the hand-off views with their
-# read-back, the chip-level trial and the mapper report. Then the same for the release 2.1
-# ECO on the 2.0 routed database, with the list of drc windows that hold the change and the
-# comparison of the two abstracts. The equivalence job on the ECO netlist (eco_equiv) is left
-# out: it ends without an answer (runs, release 2.1 ECO), and the sign-off command's equiv
-# and rtl checks compare that netlist instead.
-SIGNOFF_STEPS := gds signoff_run scan_shift_routed xcheck_routed enables routed_rules clock_report hold_paths handoff \
-  eco eco_windows eco_gds eco_signoff_run eco_scan_shift_routed eco_xcheck_routed eco_enables eco_routed_rules \
-  eco_clock_report eco_hold_paths eco_handoff eco_abstract_equal
+# Builds the layout from the RTL to the GDS for the 1.47456 GHz grade, runs the sign-off command
+# on it at both grades, one run after the other, and then the project's own checks: scan shift
+# through every chain of the routed netlist, the four-state reset run of the RTL and the routed
+# netlist, the SRAM enables of the RTL and the routed netlist, the cycle counts at the ports
+# against release 2.1, the floorplan, spare, scan and Vt rules on the routed DEF, the clock skew
+# and slew report and the hold path report at every corner, and the hand-off views with their
+# read-back, the chip-level trial, the mapper report and the comparison of the abstract with
+# release 2.0's.
+SIGNOFF_STEPS := gds signoff_run signoff_run_1474 scan_shift_routed xcheck_routed enables port_counts routed_rules \
+  clock_report hold_paths handoff
 
-.PHONY: signoff signoff_run scan_shift_routed xcheck_routed routed_rules
+.PHONY: signoff signoff_run signoff_run_1474 scan_shift_routed xcheck_routed routed_rules
 
 # The own checks run up to three sessions of four threads side by side.
 signoff:
 	STEP_JOBS=3 scripts/run_steps.sh $(SIGNOFF_STEPS)
 
-# SIGNOFF_FLAGS=--release holds the run to the release bars
+# SIGNOFF_FLAGS=--release holds the runs to the release bars
 signoff_run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff_run_1474: gds
+	signoff run $(SIGNOFF_CONFIG_1474) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 scan_shift_routed: $(ROUTED_DIR)/$(TOP).odb
 	$(MAKE) --no-print-directory scan_shift SCAN_STAGE=$(ROUTED_STAGE)
@@ -142,5 +151,5 @@ xcheck_routed: $(ROUTED_DIR)/$(TOP).odb
 
 routed_rules: $(ROUTED_DIR)/$(TOP).odb
 	python3 scripts/dac_order.py --check
-	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def $(if $(SPARES_USED),--used $(SPARES_USED) --base $(SPARES_BASE))
+	python3 scripts/check_floorplan.py --spares $(SPARES_DEF) --placed $(ROUTED_DIR)/$(TOP).def
 	python3 scripts/slvt_share.py $(ROUTED_DIR)/$(TOP).def

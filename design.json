@@ -37,15 +37,15 @@
       "+test=workload",
       "+test=lookup_edges",
       "+test=tables",
-      "+test=capture +delays=0,3",
-      "+test=capture +delays=8,4095,1,2054",
+      "+test=capture +delays=0,3,8,4095,1,2054",
       "+test=capture_errors",
       "+test=saturate",
       "+test=collisions",
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_both",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=clipped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,13 +27,26 @@ INDEX_MEMORY_BASE = 0x8000
 RESIDUAL_MEMORY_BASE = 0x9000
 CAPTURE_MEMORY_SIZE = 0x1000
 SATURATION_ADDRESS = 0x0010
+ID_ADDRESS = 0x0000
+STATUS_ADDRESS = 0x000C
+ID_VALUE = 0x50440210
+
+STATUS_ARMED = 1 << 0
+STATUS_CAPTURING = 1 << 1
+STATUS_CORRELATING = 1 << 2
+STATUS_ERROR = 1 << 3
+STATUS_DONE = 1 << 4
+STATUS_CLIPPED = 1 << 5
+
+# CLIPPED loads at this clk edge after the input register takes the word
+CLIPPED_LOAD_EDGE = 5
 
 DAC_ORDER = read_order()
 
 InputWord = namedtuple("InputWord", "data valid mute")
 ObservationWord = namedtuple("ObservationWord", "data valid")
 CaptureResult = namedtuple(
-    "CaptureResult", "status start last error_word index_words residual_words"
+    "CaptureResult", "status start last error_word index_words residual_words clipped", defaults=(None,)
 )
 
 
@@ -271,11 +284,12 @@ def expected_saturation(words, tables, previous=MID_CODE):
 
 # capture
 
-def capture(words, observations, delay, armed_at=0, previous=MID_CODE):
+def capture(words, observations, delay, armed_at=0, previous=MID_CODE, tables=None):
     blocks, offset = divmod(delay & 0xFFF, LANES)
     pattern = PatternFormer(previous)
     indices = [pattern.form(taken_samples(word), word.mute) for word in words]
     available = min(len(words), len(observations))
+    saturated = expected_saturation(words, tables, previous) if tables is not None else None
 
     start = None
     for number in range(armed_at, available):
@@ -285,17 +299,25 @@ def capture(words, observations, delay, armed_at=0, previous=MID_CODE):
     if start is None:
         return CaptureResult("armed", None, None, None, [], [])
 
-    index_last = start + SNAPSHOT_WORDS - 1
-    residual_first = start + blocks
-    last = residual_first + SNAPSHOT_WORDS - 1 + (1 if offset else 0)
+    # CLIPPED counts the index words before the word whose check fails
+    def clipped(counted):
+        if saturated is None:
+            return None
+        return any(saturated[start + word] for word in range(min(counted, SNAPSHOT_WORDS)))
 
-    for number in range(start, min(last + 1, available)):
-        index_error = number <= index_last and not words[number].valid
-        residual_error = number >= residual_first and not observations[number].valid
+    # the check of word w covers the observation words of residual word w - blocks
+    last = start + blocks + SNAPSHOT_WORDS - 1 + (1 if offset else 0)
+    for number in range(start, last + 1):
+        word = number - start
+        observed = []
+        if blocks <= word < blocks + SNAPSHOT_WORDS:
+            observed = [number, number + 1] if offset else [number]
+        if max([number] + observed) >= available:
+            return CaptureResult("capturing", start, last, None, [], [])
+        index_error = word < SNAPSHOT_WORDS and not words[number].valid
+        residual_error = not all(observations[source].valid for source in observed)
         if index_error or residual_error or words[number].mute:
-            return CaptureResult("error", start, last, number, [], [])
-    if last >= available:
-        return CaptureResult("capturing", start, last, None, [], [])
+            return CaptureResult("error", start, last, number, [], [], clipped(word))
 
     index_words = indices[start:start + SNAPSHOT_WORDS]
     residual_words = []
@@ -306,7 +328,39 @@ def capture(words, observations, delay, armed_at=0, previous=MID_CODE):
             source = observations[start + sample // LANES]
             residuals.append(source.data[sample % LANES] & 0xFFFF)
         residual_words.append(residuals)
-    return CaptureResult("done", start, last, None, index_words, residual_words)
+    return CaptureResult("done", start, last, None, index_words, residual_words, clipped(SNAPSHOT_WORDS))
+
+
+# clipping flag, bit 5 of STATUS
+
+class ClippingFlag:
+    def __init__(self):
+        self.value = False
+
+    # an accepted arm clears the flag and wins over a set at the same edge; a refused arm is no arm here
+    def load(self, counted=False, accepted_arm=False):
+        if accepted_arm:
+            self.value = False
+        elif counted:
+            self.value = True
+
+    def reset(self, core=False, control=False):
+        # aresetn alone does not reach the flag
+        if core:
+            self.value = False
+
+    def read(self):
+        return self.value
+
+
+def first_clipped_read(taken_at_aclk_edge):
+    # clk cycles from the word to the rvalid edge of the first read that returns its CLIPPED
+    return CLIPPED_LOAD_EDGE + 1 if taken_at_aclk_edge else CLIPPED_LOAD_EDGE + 2
+
+
+def status_word(armed=False, capturing=False, correlating=False, error=False, done=False, clipped=False):
+    flags = (armed, capturing, correlating, error, done, clipped)
+    return sum(1 << bit for bit, flag in enumerate(flags) if flag)
 
 
 def pack_index_word(indices):

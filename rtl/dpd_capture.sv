@@ -16,6 +16,8 @@ module dpd_capture #(
   output logic                      correlating,
   output logic                      error,
   output logic                      done,
+  input  logic [3:0]                pair_saturated,
+  output logic                      clipped,
   input  logic                      memory_read,
   input  logic                      memory_select,
   input  logic [7:0]                memory_address,
@@ -257,6 +259,29 @@ module dpd_capture #(
   end
 
   assign memory_rdata = memory_select_held ? residual_rdata : index_rdata;
+
+  // clipping flag
+  // window_write marks an index word that is written, window_taken the same word once the
+  // error flag shows that its checks passed, both aligned with pair_saturated of that word.
+  // An accepted arm, the term that sets armed, clears the flag and every set in flight.
+  logic accept;
+  logic window_write;
+  logic window_taken;
+
+  assign accept = arm & idle;
+
+  always_ff @(posedge clk) begin
+    window_write <= index_write;
+    window_taken <= window_write & ~error & ~accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset || accept) begin
+      clipped <= 1'b0;
+    end else if (window_taken && (pair_saturated != 4'd0)) begin
+      clipped <= 1'b1;
+    end
+  end
 
   // read-out pipeline flags
   logic       fetch_valid;

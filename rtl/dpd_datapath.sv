@@ -15,12 +15,14 @@ module dpd_datapath (
   input  logic [63:0]  table_wdata,
   output logic [511:0] table_rdata,
   input  logic [7:0]   saturation_clear,
-  output logic [7:0]   saturation
+  output logic [7:0]   saturation,
+  output logic [3:0]   pair_saturated
 );
 
   logic [127:0] s1_data;
   logic         s1_valid;
   logic         s1_mute;
+  logic [7:0]   saturating;
   logic [127:0] s2_sample;
   logic [111:0] lane_code;
 
@@ -64,7 +66,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[63:0]),
     .s5_code       (lane_code[13:0]),
     .saturation_clear (saturation_clear[0]),
-    .saturation    (saturation[0])
+    .saturation    (saturation[0]),
+    .saturating    (saturating[0])
   );
 
   dpd_lookup_lane u_lane1 (
@@ -81,7 +84,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[127:64]),
     .s5_code       (lane_code[27:14]),
     .saturation_clear (saturation_clear[1]),
-    .saturation    (saturation[1])
+    .saturation    (saturation[1]),
+    .saturating    (saturating[1])
   );
 
   dpd_lookup_lane u_lane2 (
@@ -98,7 +102,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[191:128]),
     .s5_code       (lane_code[41:28]),
     .saturation_clear (saturation_clear[2]),
-    .saturation    (saturation[2])
+    .saturation    (saturation[2]),
+    .saturating    (saturating[2])
   );
 
   dpd_lookup_lane u_lane3 (
@@ -115,7 +120,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[255:192]),
     .s5_code       (lane_code[55:42]),
     .saturation_clear (saturation_clear[3]),
-    .saturation    (saturation[3])
+    .saturation    (saturation[3]),
+    .saturating    (saturating[3])
   );
 
   dpd_lookup_lane u_lane4 (
@@ -132,7 +138,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[319:256]),
     .s5_code       (lane_code[69:56]),
     .saturation_clear (saturation_clear[4]),
-    .saturation    (saturation[4])
+    .saturation    (saturation[4]),
+    .saturating    (saturating[4])
   );
 
   dpd_lookup_lane u_lane5 (
@@ -149,7 +156,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[383:320]),
     .s5_code       (lane_code[83:70]),
     .saturation_clear (saturation_clear[5]),
-    .saturation    (saturation[5])
+    .saturation    (saturation[5]),
+    .saturating    (saturating[5])
   );
 
   dpd_lookup_lane u_lane6 (
@@ -166,7 +174,8 @@ module dpd_datapath (
     .table_rdata   (table_rdata[447:384]),
     .s5_code       (lane_code[97:84]),
     .saturation_clear (saturation_clear[6]),
-    .saturation    (saturation[6])
+    .saturation    (saturation[6]),
+    .saturating    (saturating[6])
   );
 
   dpd_lookup_lane u_lane7 (
@@ -183,8 +192,18 @@ module dpd_datapath (
     .table_rdata   (table_rdata[511:448]),
     .s5_code       (lane_code[111:98]),
     .saturation_clear (saturation_clear[7]),
-    .saturation    (saturation[7])
+    .saturation    (saturation[7]),
+    .saturating    (saturating[7])
   );
+
+  // set terms of CLIPPED
+  // one register for each pair of lanes, at the mouth of its lane channel, loaded at the
+  // edge that loads the saturation flags
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      pair_saturated[p] <= saturating[2*p] | saturating[2*p+1];
+    end
+  end
 
   // stages 6 and 7
   dpd_mapper u_mapper (

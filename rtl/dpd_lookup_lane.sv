@@ -12,7 +12,8 @@ module dpd_lookup_lane (
   output logic [63:0] table_rdata,
   input  logic        saturation_clear,
   output logic [13:0] s5_code,
-  output logic        saturation
+  output logic        saturation,
+  output logic        saturating
 );
 
   localparam logic [13:0] MIDSCALE = 14'h2000;
@@ -108,6 +109,7 @@ module dpd_lookup_lane (
   // saturation flag
   // a word that saturates in the cycle of a clear keeps the flag set
   assign saturated = overflow & !s4_mute;
+  assign saturating = saturated;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -29,11 +29,12 @@ module dpd_registers (
   input  logic        correlating,
   input  logic        capture_error,
   input  logic        snapshot_done,
+  input  logic        clipped,
   input  logic [7:0]  saturation,
   output logic [11:0] delay
 );
 
-  localparam logic [31:0] IDENTIFICATION = 32'h5044_0200;
+  localparam logic [31:0] IDENTIFICATION = 32'h5044_0210;
 
   logic        register_page;
   logic        is_id;
@@ -85,7 +86,7 @@ module dpd_registers (
       local_rdata[11:0] = delay;
     end
     if (is_status) begin
-      local_rdata[4:0] = {snapshot_done, capture_error, correlating, capturing, armed};
+      local_rdata[5:0] = {clipped, snapshot_done, capture_error, correlating, capturing, armed};
     end
     if (is_saturation) begin
       local_rdata[7:0] = saturation;

@@ -85,6 +85,8 @@ module peterhead_dpd #(
   logic         correlating;
   logic         capture_error;
   logic         snapshot_done;
+  logic         clipped;
+  logic [3:0]   pair_saturated;
   logic         memory_read;
   logic         memory_select;
   logic [7:0]   memory_address;
@@ -179,6 +181,7 @@ module peterhead_dpd #(
     .correlating     (correlating),
     .capture_error   (capture_error),
     .snapshot_done   (snapshot_done),
+    .clipped         (clipped),
     .saturation      (saturation),
     .delay           (delay)
   );
@@ -241,7 +244,8 @@ module peterhead_dpd #(
     .table_wdata   (table_wdata),
     .table_rdata   (table_rdata),
     .saturation_clear (saturation_clear),
-    .saturation    (saturation)
+    .saturation    (saturation),
+    .pair_saturated (pair_saturated)
   );
 
   dpd_monitor #(.CORR_WIDTH(CORR_WIDTH)) u_monitor (
@@ -261,6 +265,8 @@ module peterhead_dpd #(
     .correlating    (correlating),
     .error          (capture_error),
     .done           (snapshot_done),
+    .pair_saturated (pair_saturated),
+    .clipped        (clipped),
     .memory_read    (memory_read),
     .memory_select  (memory_select),
     .memory_address (memory_address),

@@ -4,8 +4,8 @@
     $PYTHON_EXE scripts/drc_windows.py build/flow/route/peterhead_dpd.def build/signoff/peterhead_dpd ...
     $PYTHON_EXE scripts/drc_windows.py --require WINDOWS.txt ROUTED.def RUN...
 
-With --require, the windows on the 'required:' line of WINDOWS.txt (scripts/eco_windows.py
-writes it) are counted against the draws too, and those that no run drew are listed.
+With --require, the windows on the 'required:' line of WINDOWS.txt (a list of the windows
+that hold a change) are counted against the draws too, and those that no run drew are listed.
 
 Each folder is the output of one run of the drc check on that routed DEF. Every window GDS
 that the run wrote is placed on the die's grid of 25 x 13 windows, at the place whose

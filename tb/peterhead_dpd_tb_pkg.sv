@@ -7,7 +7,7 @@ package peterhead_dpd_tb_pkg;
   localparam int ACC_MAX = 8388607;
   localparam int ACC_MIN = -8388608;
   localparam logic [13:0] MID_CODE = 14'd8192;
-  localparam logic [31:0] ID_VALUE = 32'h5044_0200;
+  localparam logic [31:0] ID_VALUE = 32'h5044_0210;
 
   // register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
@@ -25,6 +25,7 @@ package peterhead_dpd_tb_pkg;
   localparam int STATUS_CORRELATING = 4;
   localparam int STATUS_ERROR = 8;
   localparam int STATUS_DONE = 16;
+  localparam int STATUS_CLIPPED = 32;
 
   // cell at each dac position: unary cell k as k, binary cell b as 31 + b
   localparam int CELL_AT_POSITION [POSITIONS] = '{
@@ -167,6 +168,7 @@ package peterhead_dpd_tb_pkg;
     if (status[2]) text = {text, " correlating"};
     if (status[3]) text = {text, " error"};
     if (status[4]) text = {text, " done"};
+    if (status[5]) text = {text, " clipped"};
     return text;
   endfunction
 
