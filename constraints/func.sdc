@@ -1,10 +1,14 @@
 # functional mode, times in ps and loads in fF
 
 # clocks
-# aclk is clk divided by two outside the block, with every aclk rising edge on a
-# clk rising edge, so both are timed together and every crossing gets one core period.
-create_clock -name clk -period 813.8 -waveform {0 406.9} [get_ports clk]
-create_clock -name aclk -period 1627.6 -waveform {0 813.8} [get_ports aclk]
+# The core period is that of the speed grade being built or signed off (CORE_PERIOD, ps):
+# 813.8 at 1.2288 GHz, 678.1 at 1.47456 GHz. aclk is clk divided by two outside the block,
+# with every aclk rising edge on a clk rising edge, so its period is derived as exactly twice
+# the core period, both are timed together and every crossing gets one core period.
+set core_period $::env(CORE_PERIOD)
+set control_period [expr {2.0 * $core_period}]
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
+create_clock -name aclk -period $control_period -waveform [list 0 $core_period] [get_ports aclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -70,6 +74,6 @@ set_output_delay {*}$core_clock -min 0 $scan_outputs
 # rst_n and aresetn are asynchronous and reach only the reset synchronizers. The bound of one
 # core period keeps the wire short enough that an assertion lands in both clock domains within a cycle.
 set resets [get_ports {rst_n aresetn}]
-set_max_delay 813.8 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # a synchronizer takes the release at any phase, so the resets carry no hold or removal check
 set_false_path -hold -from $resets

@@ -65,8 +65,8 @@ set_output_delay {*}$control_clock -min 0 $axi_outputs
 
 # resets
 # rst_n and aresetn are asynchronous and reach only the reset synchronizers. The bound of one
-# core period, as in functional mode, keeps their wire short at any clock.
+# core period of the grade (CORE_PERIOD, ps), as in functional mode, keeps their wire short at any clock.
 set resets [get_ports {rst_n aresetn}]
-set_max_delay 813.8 -ignore_clock_latency -from $resets
+set_max_delay $::env(CORE_PERIOD) -ignore_clock_latency -from $resets
 # a synchronizer takes the release at any phase, so the resets carry no hold or removal check
 set_false_path -hold -from $resets

@@ -17,13 +17,16 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# the 1.2288 GHz grade's core period goes into the shared constraint files
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "813.8" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD = "813.8" }
 
 [[inserted]]
 hold = { scan_en = 0 }
