@@ -29,3 +29,16 @@ $(HOLD_PATHS_DIR)/%.txt: $(HOLD_PATHS_DIR)/inputs.sha256
 	  if [ $$status -ne 0 ]; then tail -n 5 $(HOLD_PATHS_DIR)/$*.log; rm -f $@.new; exit 1; fi
 	@mv $@.new $@
 	@grep -E "^(hold paths:|paths |SRAM )" $@ | sed "s/^/$*: /"
+
+# worst setup path of each path class at SS, after placement with ideal clocks or on the
+# routed layout with its parasitics (CLASSES_STAGE=route)
+CLASSES_STAGE ?= detail_place
+CLASSES_DIR = $(FLOW_DIR)/$(CLASSES_STAGE)
+.PHONY: path_classes
+path_classes: $(FLOW_DIR)/$(CLASSES_STAGE)/$(TOP).odb
+	CLASSES_DEF=$(CLASSES_DIR)/$(TOP).def CLASSES_SDC=constraints/func.sdc CLASSES_REPORT=$(CLASSES_DIR)/path_classes.txt \
+	  CLASSES_PROPAGATED=$(if $(filter detail_place place,$(CLASSES_STAGE)),0,1) \
+	  CLASSES_SPEF=$(if $(filter route,$(CLASSES_STAGE)),$(CLASSES_DIR)/$(TOP).spef) \
+	  openroad -exit -no_splash -threads 4 scripts/path_classes.tcl > $(CLASSES_DIR)/path_classes.log 2>&1 \
+	  || { tail -n 20 $(CLASSES_DIR)/path_classes.log; exit 1; }
+	@cat $(CLASSES_DIR)/path_classes.txt
