@@ -83,7 +83,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CONFIG_1474 := signoff/$(TOP)_1474.toml
 SIGNOFF_JOBS ?= 8
 CI_DIR := build/ci
-CI_STEPS := model_tests function_checks function_checks_1474 enables_rtl detail_place equiv_layout \
+CI_STEPS := model_tests function_checks function_checks_1474 enables_rtl port_counts detail_place equiv_layout \
   early_signoff early_signoff_1474 check_floorplan
 
 .PHONY: ci $(filter-out detail_place equiv_layout check_floorplan,$(CI_STEPS))
