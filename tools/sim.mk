@@ -92,3 +92,76 @@ $(ENABLES_DIR)/rtl/%.log: $(ENABLES_DIR)/rtl/bench FORCE
 
 $(ENABLES_DIR)/netlist/%.log: $(ENABLES_DIR)/netlist/bench FORCE
 	$(call enables_run,$<,$@,$*)
+
+# cycle counts at the ports against release 2.1
+# The bench's trace of the rtl, and of PORT_COUNTS_NETLIST if set, must equal the trace that
+# port_counts_golden writes from the rtl of release 2.1, line by line.
+PORT_COUNTS_DIR := build/counts
+PORT_COUNTS_BENCH := tests/counts/port_counts_tb.sv
+PORT_COUNTS_GOLDEN := tests/counts/release_2_1_trace.txt
+PORT_COUNTS_RELEASE := 5def0f9
+PORT_COUNTS_FAULTS := late_done extra_stage
+PORT_COUNTS_NETLIST ?=
+PORT_COUNTS_PASS := ^port_counts_tb: [0-9]* transfers, 0 failures$$
+PORT_COUNTS_BENCH_SUM = $$(sha256sum $(PORT_COUNTS_BENCH) | cut -c 1-16)
+PORT_COUNTS_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' $(1))
+
+.PHONY: port_counts port_counts_golden port_counts_fault
+
+# one run of the bench: $(1) run folder, $(2) sources and flags
+define port_counts_sim
+mkdir -p $(1); rm -f $(1)/trace.txt; \
+  $(SIM) sim --top port_counts_tb $(SIM_FLAGS) --timescale 1ps/100fs $(2) $(PORT_COUNTS_BENCH) \
+  +trace=$(1)/trace.txt > $(1)/sim.log 2>&1; status=$$?; \
+  grep -m 12 '^ERROR' $(1)/sim.log; \
+  grep -q '$(PORT_COUNTS_PASS)' $(1)/sim.log || { tail -n 5 $(1)/sim.log; echo "port_counts: the bench failed in $(1)"; status=1; }
+endef
+
+# one run compared with release 2.1: $(1) run folder, $(2) sources and flags
+# The trace is compared even when the bench fails, so that a fault shows its first differences.
+define port_counts_check
+head -n 1 $(PORT_COUNTS_GOLDEN) | grep -q "sha256 $(PORT_COUNTS_BENCH_SUM)" || \
+  { echo "port_counts: $(PORT_COUNTS_GOLDEN) was not written by this bench, run make port_counts_golden"; exit 1; }; \
+  $(call port_counts_sim,$(1),$(2)); \
+  python3 scripts/port_counts.py $(PORT_COUNTS_GOLDEN) $(1)/trace.txt || status=1; \
+  exit $$status
+endef
+
+port_counts: $(if $(PORT_COUNTS_NETLIST),$(PORT_COUNTS_NETLIST) $(CELL_MODELS))
+	$(call port_counts_check,$(PORT_COUNTS_DIR)/rtl,-G CORR_WIDTH=$(CORR_WIDTH) $(RTL_FILES) $(ICG_MODEL) $(MACRO_MODELS))
+	$(if $(PORT_COUNTS_NETLIST),$(call port_counts_check,$(PORT_COUNTS_DIR)/netlist,$(SIM_GATE_FLAGS) +define+NETLIST \
+	  $(CELL_MODELS) $(MACRO_MODELS) $(PORT_COUNTS_NETLIST)))
+
+# the rtl of release 2.1 as committed, in a folder of its own: $(1) folder
+define port_counts_release
+rm -rf $(1)
+mkdir -p $(1)
+git archive $(PORT_COUNTS_RELEASE) rtl design.json | tar -x -C $(1)
+endef
+
+port_counts_golden:
+	$(call port_counts_release,$(PORT_COUNTS_DIR)/release_2_1)
+	$(call port_counts_sim,$(PORT_COUNTS_DIR)/release_2_1,-G CORR_WIDTH=8 \
+	  $(call PORT_COUNTS_RTL,$(PORT_COUNTS_DIR)/release_2_1) $(ICG_MODEL) $(MACRO_MODELS)); exit $$status
+	{ echo "# written by make port_counts_golden: $(PORT_COUNTS_BENCH) (sha256 $(PORT_COUNTS_BENCH_SUM))" \
+	  "on the rtl of commit $(PORT_COUNTS_RELEASE), release 2.1, at CORR_WIDTH 8"; \
+	  cat $(PORT_COUNTS_DIR)/release_2_1/trace.txt; } > $(PORT_COUNTS_GOLDEN).new
+	mv $(PORT_COUNTS_GOLDEN).new $(PORT_COUNTS_GOLDEN)
+
+# each fault patch on the rtl of release 2.1 must fail the check
+# A fault counts as caught only where the traces differ, so a stale trace or a bench that
+# can't run fails this target.
+port_counts_fault: $(foreach fault,$(PORT_COUNTS_FAULTS),$(PORT_COUNTS_DIR)/fault/$(fault).caught)
+
+$(PORT_COUNTS_DIR)/fault/%.caught: tests/counts/%.patch FORCE
+	@rm -f $@
+	$(call port_counts_release,$(PORT_COUNTS_DIR)/fault/$*)
+	patch --batch --forward -p1 -d $(PORT_COUNTS_DIR)/fault/$* < $<
+	@( $(call port_counts_check,$(PORT_COUNTS_DIR)/fault/$*/run,-G CORR_WIDTH=8 \
+	  $(call PORT_COUNTS_RTL,$(PORT_COUNTS_DIR)/fault/$*) $(ICG_MODEL) $(MACRO_MODELS)) ) > $(@:.caught=.log) 2>&1; \
+	  status=$$?; cat $(@:.caught=.log); \
+	  if [ $$status -eq 0 ]; then echo "port_counts_fault: the check passed with $<"; exit 1; fi; \
+	  grep -q '^port_counts: .* compared, [1-9][0-9]* differences$$' $(@:.caught=.log) || \
+	  { echo "port_counts_fault: the check failed with $< but found no difference"; exit 1; }
+	@echo "port_counts_fault: $< caught"
+	@touch $@
