@@ -36,7 +36,7 @@ module dpd_core_access (
   output logic         memory_select,
   output logic [7:0]   memory_address,
   input  logic [127:0] memory_rdata,
-  output logic [6:0]   result_select,
+  output logic [69:0]  result_enable,
   input  logic [23:0]  result_data,
   output logic [7:0]   saturation_clear
 );
@@ -115,7 +115,9 @@ module dpd_core_access (
     memory_select <= request_address[12];
     memory_address <= request_address[11:4];
     word_select <= request_address[3:2];
-    result_select <= {request_address[9], request_address[7:2]};
+    for (int result = 0; result < 70; result++) begin
+      result_enable[result] <= {request_address[9], request_address[7:2]} == 7'(result);
+    end
     for (int lane = 0; lane < 8; lane++) begin
       table_select[lane] <= request_address[13:11] == 3'(lane);
     end
@@ -229,8 +231,9 @@ module dpd_core_access (
   end
 
   // readback
-  // the result mux spans both correlator banks, so its output is registered once before the
-  // readback register, which costs no aclk cycle
+  // the result mux spans both correlator banks, so its select is decoded to one enable per
+  // result as the request is taken, and its output is registered once before the readback
+  // register, which costs no aclk cycle
   assign memory_word = memory_rdata[32*word_select +: 32];
   assign readback_load = result_cycle | result_data_cycle | (table_data_cycle & !access_write) | memory_data_cycle;
 

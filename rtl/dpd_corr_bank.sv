@@ -10,17 +10,17 @@ module dpd_corr_bank #(
   input  logic [1:0]                slice,
   input  logic                      valid,
   input  logic                      clear,
-  input  logic [6:0]                result_select,
+  input  logic [34:0]               result_enable,
   output logic [23:0]               result_data
 );
 
   localparam int CELLS = 31;
   localparam int PHASES = 4;
+  localparam int CELLS_PER_COPY = 8;
+  localparam int RESIDUAL_COPIES = (CELLS + CELLS_PER_COPY - 1) / CELLS_PER_COPY;
   localparam int FIRST_PHASE = EAST ? 4 : 0;
   localparam int SUM_WIDTH = 8 + $clog2(CORR_WIDTH);
   localparam int PRODUCT_WIDTH = 13;
-  localparam int CELL_RESULT = EAST ? 31 : 0;
-  localparam int PHASE_RESULT = 62 + FIRST_PHASE;
 
   function automatic logic [CELLS-1:0] thermometer(input logic [4:0] code);
     for (int k = 0; k < CELLS; k++) begin
@@ -99,9 +99,11 @@ module dpd_corr_bank #(
   end
 
   // switching masks and code steps
+  // Each residual feeds every cell's sum, so it is held in one copy for each group of eight
+  // cells, to avoid a 31-way fanout ahead of the adder trees.
   logic [CELLS-1:0]  mask_next [CORR_WIDTH];
   logic [CELLS-1:0]  cell_mask [CORR_WIDTH];
-  logic signed [7:0] mask_residual [CORR_WIDTH];
+  logic signed [7:0] mask_residual [RESIDUAL_COPIES][CORR_WIDTH];
 
   always_comb begin
     for (int s = 0; s < CORR_WIDTH; s++) begin
@@ -116,7 +118,9 @@ module dpd_corr_bank #(
   always_ff @(posedge pipeline_clk) begin
     for (int s = 0; s < CORR_WIDTH; s++) begin
       cell_mask[s] <= mask_next[s];
-      mask_residual[s] <= input_residual[s];
+      for (int copy = 0; copy < RESIDUAL_COPIES; copy++) begin
+        mask_residual[copy][s] <= input_residual[s];
+      end
     end
   end
 
@@ -149,7 +153,7 @@ module dpd_corr_bank #(
     for (int k = 0; k < CELLS; k++) begin
       cell_sum[k] = '0;
       for (int s = 0; s < CORR_WIDTH; s++) begin
-        cell_sum[k] = cell_sum[k] + (cell_mask[s][k] ? SUM_WIDTH'(mask_residual[s]) : '0);
+        cell_sum[k] = cell_sum[k] + (cell_mask[s][k] ? SUM_WIDTH'(mask_residual[k / CELLS_PER_COPY][s]) : '0);
       end
     end
   end
@@ -188,10 +192,10 @@ module dpd_corr_bank #(
   always_comb begin
     result_data = '0;
     for (int k = 0; k < CELLS; k++) begin
-      result_data = result_data | ({24{result_select == 7'(CELL_RESULT + k)}} & cell_total[k]);
+      result_data = result_data | ({24{result_enable[k]}} & cell_total[k]);
     end
     for (int j = 0; j < PHASES; j++) begin
-      result_data = result_data | ({24{result_select == 7'(PHASE_RESULT + j)}} & phase_total[j]);
+      result_data = result_data | ({24{result_enable[CELLS + j]}} & phase_total[j]);
     end
   end
 

@@ -23,7 +23,7 @@ module dpd_monitor #(
   input  logic         memory_select,
   input  logic [7:0]   memory_address,
   output logic [127:0] memory_rdata,
-  input  logic [6:0]   result_select,
+  input  logic [69:0]  result_enable,
   output logic [23:0]  result_data
 );
 
@@ -85,7 +85,7 @@ module dpd_monitor #(
     .slice         (west_slice),
     .valid         (west_valid),
     .clear         (clear),
-    .result_select (result_select),
+    .result_enable ({result_enable[65:62], result_enable[30:0]}),
     .result_data   (west_result)
   );
 
@@ -102,11 +102,11 @@ module dpd_monitor #(
     .slice         (east_slice),
     .valid         (east_valid),
     .clear         (clear),
-    .result_select (result_select),
+    .result_enable ({result_enable[69:66], result_enable[61:31]}),
     .result_data   (east_result)
   );
 
-  // each bank drives zero unless result_select names one of its own
+  // each bank drives zero unless one of its own results is enabled
   assign result_data = west_result | east_result;
 
 endmodule

@@ -91,7 +91,7 @@ module peterhead_dpd #(
   logic         memory_select;
   logic [7:0]   memory_address;
   logic [127:0] memory_rdata;
-  logic [6:0]   result_select;
+  logic [69:0]  result_enable;
   logic [23:0]  result_data;
   logic [7:0]   saturation;
   logic [7:0]   saturation_clear;
@@ -222,7 +222,7 @@ module peterhead_dpd #(
     .memory_select   (memory_select),
     .memory_address  (memory_address),
     .memory_rdata    (memory_rdata),
-    .result_select   (result_select),
+    .result_enable   (result_enable),
     .result_data     (result_data),
     .saturation_clear (saturation_clear)
   );
@@ -271,7 +271,7 @@ module peterhead_dpd #(
     .memory_select  (memory_select),
     .memory_address (memory_address),
     .memory_rdata   (memory_rdata),
-    .result_select  (result_select),
+    .result_enable  (result_enable),
     .result_data    (result_data)
   );
 
