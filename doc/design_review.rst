@@ -342,3 +342,81 @@ Each fix is in the specification, the interface document or the ECO stage.
      - the sign-off goal ``nets_rerouted`` of at most 65, the nets of the
        change list; the router routes only those nets, so no neighbour moves
 
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1.47456 GHz speed grade: release 2.1's function cycle for
+cycle at every port, in the outline, pins and pin order of release 1.0, with
+one layout built at the faster clock and signed off at both grades. The plan
+for it was read, with the rest of the plan, against the requirements, the
+limits of both grades and the release 2.1 testbench, and four faults were
+shown with a failing case. Each fix is in the limits of the faster grade, the
+constraints, the specification or the rule for the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The lock check allows any pending row (``*``). A register added after
+       the lookup sum makes the testbench report a latency of 8, a row
+       ``peterhead_dpd_1474:bench`` is added, the run ends open rather than
+       failed, and the change lands. The 1.2288 GHz sign-off could be left
+       open the same way.
+     - high
+     - The pending list stays open to any row, so that a first layout can
+       list its misses. Release 3.0 needs SIGNOFF PASS with nothing pending
+       in both configurations. The only miss that may stand is the faster
+       grade's setup slack after three recorded attempts, and a row of the
+       testbench or any other function check blocks the release.
+     - the release runs (``signoff run --release``) of ``peterhead_dpd`` and
+       ``peterhead_dpd_1474``, and the status in the README
+   * - U2
+     - The faster grade's limits kept 3 mW a table SRAM and 2 mW a capture
+       SRAM. A table SRAM read in every cycle takes 3.6 mW at 1.47456 GHz, so
+       the macros' 33.6 mW entered the drop as 28 mW, and a drop computed at
+       2.6% was about 3.1%. A sign-off configuration cannot restate the figure
+       over its limits.
+     - medium
+     - The limits of the faster grade take 3.6 mW and 2.4 mW, scaled with the
+       clock.
+     - the ``ir`` check of ``peterhead_dpd_1474``, whose limits hold 3.6 mW
+       and 2.4 mW
+   * - U3
+     - The limits gave the ``clk`` period truncated to 0.6781 ns and the
+       ``aclk`` period as 1.3563 ns, not twice it. Created from the two
+       numbers, ``aclk`` edge *m* falls 0.1\ *m* ps after ``clk`` edge 2\ *m*,
+       and the timer pairs ``clk`` edge 2 with ``aclk`` edge 1, a setup
+       relation of 0.1 ps on every path from ``clk`` into ``aclk``.
+     - low
+     - ``aclk`` is 1.3562 ns in the limits, exactly twice ``clk``, and the
+       constraints derive it from the core period.
+     - the ``sdc`` and ``slack`` checks of ``peterhead_dpd_1474``
+   * - U4
+     - Registers added to the correlator feed would end a snapshot a few
+       cycles later, with the interface document changed to match. At the
+       edge at which release 2.1 sets ``DONE``, release 3.0 would still show
+       ``CORRELATING``, and a capture memory read would answer SLVERR instead
+       of OKAY. The release 2.1 testbench waits for ``DONE`` with a generous
+       limit, and both releases read ``ID`` 0x50440210, so neither the
+       testbench nor firmware would tell them apart.
+     - medium
+     - Release 3.0 keeps every cycle count of the release 2.1 interface: the
+       latency of 7, the first reads, the cycles from the last window word to
+       ``DONE``, the cycles in which a capture memory read answers SLVERR, and
+       every transfer length. A register may be added to the correlator feed
+       only if every count at the ports stays, for example by starting the
+       reads earlier.
+     - the port cycle-count check (``make port_counts``), which compares
+       reads of ``STATUS``, ``SATURATION`` and capture memory in every
+       ``aclk`` cycle around each event with the trace of the release 2.1
+       RTL. It failed on a copy of that RTL that ends a snapshot one cycle
+       later (``make port_counts_fault``), at the first ``DONE`` read and the
+       first OKAY capture memory read. The port sequences are not claimed
+       equal beyond its scenarios.

@@ -25,7 +25,7 @@ Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF.
      - in
      -
      - west
-     - core clock, 813.8 ps
+     - core clock, 813.8 ps or 678.1 ps by speed grade
    * - ``aclk``
      - 1
      - in
@@ -113,6 +113,29 @@ The AXI4-Lite ports are ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 ``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
 ``s_axi_rvalid`` and ``s_axi_rready``. There are no protection signals.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is signed off at two speed grades. Both have the same ports,
+registers and outcomes, and every count in this document is in cycles or
+edges of the clocks and holds at either grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - ``aclk`` period
+   * - 1.2288 GHz
+     - 813.8 ps
+     - 1,627.6 ps
+   * - 1.47456 GHz
+     - 678.1 ps
+     - 1,356.2 ps
+
+The external delays at the ports are the same at both grades and are given in
+the specification (sections Speed grades and Timing budgets).
+
 AXI4-Lite slave
 ---------------
 
@@ -190,7 +213,7 @@ Registers
      - 31:0
      - ``ID``
      - 0x50440210
-     - block identification, 0x5044 and the release
+     - block identification, 0x5044 and the release of the interface
    * - ``CONTROL``
      - 0
      - ``ARM``
@@ -260,8 +283,10 @@ before that edge. Every other access waits for the core.
 Identification
 ~~~~~~~~~~~~~~
 
-``ID`` holds 0x5044 in bits 31 to 16 and the release in bits 15 to 0, so
-each release reads its own value.
+``ID`` holds 0x5044 in bits 31 to 16 and, in bits 15 to 0, the release that
+defined what is seen at the ports. A release that changes nothing at the
+ports keeps the value, so release 3.0, which adds the 1.47456 GHz grade to the
+function of release 2.1, reads the same value as 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +300,8 @@ each release reads its own value.
    * - 2.0
      - 0x50440200
    * - 2.1
+     - 0x50440210
+   * - 3.0
      - 0x50440210
 
 Saturation flags
@@ -312,13 +339,13 @@ taken after it reaches stage 5. ``aresetn`` alone leaves every bit as it is.
 Clipping flag
 ~~~~~~~~~~~~~
 
-``CLIPPED`` (``STATUS`` bit 5, release 2.1) is set when a word of the index
-window, index words 0 to 255, saturates any lane, with the same term as
-``SATURATION``: the rounded sum *u* lies outside −8,192 to 8,191 and the word
-is not muted. Words before index word 0 and after index word 255 never set it.
-When a capture ends with ``ERROR``, only the index words before the word whose
-check failed count (see *Clipping flag* in the specification). Firmware that
-adapts the tables can therefore discard a snapshot with ``CLIPPED`` set.
+``CLIPPED`` (``STATUS`` bit 5) is set when a word of the index window, index
+words 0 to 255, saturates any lane, with the same term as ``SATURATION``: the
+rounded sum *u* lies outside −8,192 to 8,191 and the word is not muted. Words
+before index word 0 and after index word 255 never set it. When a capture ends
+with ``ERROR``, only the index words before the word whose check failed count
+(see *Clipping flag* in the specification). Firmware that adapts the tables
+can therefore discard a snapshot with ``CLIPPED`` set.
 
 The word that the input register takes at ``clk`` edge *n* sets the bit at
 edge *n* + 5. A read returns it when its ``s_axi_rvalid`` rises at edge *n* + 6
@@ -461,6 +488,137 @@ Outcomes of concurrent requests
      - accepted once the slave is out of reset, within 6 ``aclk`` cycles of
        the later release, and completed normally
 
+Cycle counts
+------------
+
+The counts below are those of release 2.1, and every later release keeps
+them. The port cycle-count check (``make port_counts``) holds them: it reads
+``STATUS``, ``SATURATION`` and a capture memory word in every ``aclk`` cycle
+around each event of three capture scenarios, and compares its trace line by
+line with the trace of the release 2.1 RTL
+(``tests/counts/release_2_1_trace.txt``). The figures are taken from that
+trace. They hold at ``CORR_WIDTH`` 8 with a delay *D* of 19 samples (*q* = 2,
+*r* = 3), at both phases of ``aclk``, with ``s_axi_rready`` and
+``s_axi_bready`` held high. Edges are rising edges of ``clk``, numbered in the
+trace from the release of both resets. When a status bit loads at edge *x*, a
+read whose ``s_axi_rvalid`` rises at edge *x* returns the old value and one
+whose ``s_axi_rvalid`` rises at edge *x* + 1 the new one (section Registers).
+The check also holds the latency of 7 cycles and the first reads of
+``SATURATION`` and ``CLIPPED`` given above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Response
+     - Edges from the address handshake to ``s_axi_rvalid`` or
+       ``s_axi_bvalid``
+   * - read of ``STATUS`` or ``SATURATION``
+     - OKAY
+     - 2
+   * - write of ``DELAY``
+     - OKAY
+     - 2
+   * - write of ``CONTROL`` (arm, with or without clear)
+     - OKAY, or SLVERR when refused
+     - 4
+   * - write of ``SATURATION``
+     - OKAY
+     - 4
+   * - read of a correlator result
+     - OKAY
+     - 6
+   * - table read
+     - OKAY while muted, SLVERR while not
+     - 6
+   * - table write, muted
+     - OKAY
+     - 8
+   * - capture memory read while idle
+     - OKAY
+     - 6
+   * - capture memory read while armed, capturing or correlating
+     - SLVERR
+     - 4
+
+After a response the slave raises ``s_axi_arready``, or ``s_axi_awready`` and
+``s_axi_wready``, at the second ``aclk`` edge after ``s_axi_rvalid`` or
+``s_axi_bvalid`` rises, when the next request is presented before that edge.
+The next address handshake therefore falls 6 edges after the response's valid
+rises.
+
+In the snapshot without error, index word 0 is taken at edge *s* and the last
+word of the residual window (observation word 258) at edge *L*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge in the check
+     - Relative edge
+   * - index word 0 taken
+     - 97
+     - *s*
+   * - ``ARMED`` cleared, ``CAPTURING`` set
+     - 99
+     - *s* + 2
+   * - last word of the residual window taken
+     - 355
+     - *L*
+   * - ``CAPTURING`` cleared, ``CORRELATING`` set
+     - 358
+     - *L* + 3
+   * - address handshake of the last capture memory read that answers SLVERR
+     - 617
+     - *L* + 262
+   * - address handshake of the first capture memory read that answers OKAY
+     - 618
+     - *L* + 263
+   * - ``CORRELATING`` cleared, ``DONE`` set
+     - 620
+     - *L* + 265
+
+In the two snapshots that end with an error, the check of word *E* fails (see
+*Clipping flag* in the specification), and word *E* is taken at edge *e*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - *E*
+     - *e*
+     - ``CAPTURING`` cleared, ``ERROR`` set
+     - Last SLVERR handshake
+     - First OKAY handshake
+   * - ``mute`` high from input word 100
+     - 100
+     - 197
+     - 200
+     - 197
+     - 198
+   * - ``obs_valid`` low in observation word 150
+     - 149
+     - 246
+     - 249
+     - 246
+     - 247
+   * - relative to *e*
+     -
+     - *e*
+     - *e* + 3
+     - *e*
+     - *e* + 1
+
+``ERROR`` is set at edge *e* + 3 at any delay, since a capture that ends with
+an error leaves the capturing state at the third edge after word *E*
+(specification, section Clipping flag). The other relative counts are measured
+only under the conditions above. The count from the last window word to
+``DONE`` includes the 2,048 / ``CORR_WIDTH`` cycles of the correlation, so it
+holds as given at ``CORR_WIDTH`` 8 only. In all three snapshots the first
+capture memory read that answers OKAY has its address handshake two edges
+before the edge that ends the busy state, so a ``STATUS`` read with the same
+handshake still shows ``CAPTURING`` or ``CORRELATING``.
+
 Integration
 -----------
 
@@ -468,4 +626,5 @@ Integration
 every other rising edge of ``clk``; the block times the paths between the two
 clocks as synchronous. Both resets may be asserted at any time, must be held
 for at least 8 ``clk`` cycles, and need both clocks running. ``scan_en`` must
-be tied low in functional operation.
+be tied low in functional operation. ``clk`` runs at the period of either
+speed grade, with ``aclk`` at exactly twice it.

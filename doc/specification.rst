@@ -9,11 +9,13 @@ unary, 9 binary) with eight phase bits each. A capture memory and 70
 correlators measure the residual error reported by the observation receiver, so
 that firmware can update the correction tables between bursts.
 
-The block is one flat level on ASAP7. The core clock runs at 1.2288 GHz
-(813.8 ps) and is closed at the SS corner (0.63 V, 100 C) with on-chip
-variation. Ports, registers and the outcome of every access are given in the
-interface document (*Peterhead-DPD interface*). This document is the plan from
-which the RTL, the reference model, the testbench and the layout are built.
+The block is one flat level on ASAP7, closed at the SS corner (0.63 V,
+100 C) with on-chip variation. One layout serves two speed grades, a core
+clock of 1.2288 GHz (813.8 ps) and one of 1.47456 GHz (678.1 ps), with the
+same function cycle for cycle at every port (see Speed grades). Ports,
+registers and the outcome of every access are given in the interface document
+(*Peterhead-DPD interface*). This document is the plan from which the RTL, the
+reference model, the testbench and the layout are built.
 
 Clocking
 --------
@@ -27,11 +29,11 @@ Clocking
      - Domain
    * - ``clk``
      - ``clk``
-     - 813.8 ps
+     - the core period *T* of the speed grade
      - datapath, capture, correlators, table access, readback
    * - ``aclk``
      - ``aclk``
-     - 1627.6 ps
+     - 2\ *T*
      - AXI4-Lite slave, control and status registers
 
 ``aclk`` is ``clk`` divided by two outside the block. Every rising edge of
@@ -47,6 +49,70 @@ between the clocks has a full core period.
 
 In scan shift (mode ``shift``) both clocks run at 200 MHz, ``scan_en`` is
 high and every clock gate is open.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built once, at the faster grade's clock, and signed off at both
+grades, each with its own sign-off configuration. The two grades differ only
+in the core period and in the SRAM power that the static drop is computed
+with. The faster grade, added in release 3.0, serves radio units that sample
+at 11.79648 GS/s. The layout keeps release 1.0's outline, pins and pin order
+and the function and ``ID`` of release 2.1, so the chip takes either grade in
+the same place and firmware cannot tell them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2288 GHz grade
+     - 1.47456 GHz grade
+   * - sign-off configuration
+     - ``peterhead_dpd``
+     - ``peterhead_dpd_1474``
+   * - sample rate
+     - 9.8304 GS/s
+     - 11.79648 GS/s
+   * - ``clk`` period
+     - 813.8 ps
+     - 678.1 ps
+   * - ``aclk`` period
+     - 1,627.6 ps
+     - 1,356.2 ps
+   * - uncertainty
+     - 25 ps setup, 8 ps hold
+     - the same
+   * - derates and corners
+     - 5% OCV, SS for setup, FF for hold
+     - the same
+   * - external delays, from the mean clock arrival
+     - ``duc_*`` 365 ps in, ``obs_*`` and ``mute`` 405 ps in, ``dac_cell``
+       330 ps out, ``s_axi_*`` 800 ps in and out
+     - the same
+   * - scan shift
+     - 200 MHz on both clocks
+     - the same
+   * - SRAM power for the static drop
+     - 3 mW a table SRAM, 2 mW a capture SRAM
+     - 3.6 mW a table SRAM, 2.4 mW a capture SRAM
+   * - outline, pins and pin order
+     - 243.54 x 121.77 um, those of release 1.0
+     - the same
+
+The external delays stay in picoseconds at the faster grade, because they are
+mostly the neighbours' wire and clock-to-output delay, which a faster clock
+does not shorten. The SRAM power scales with the clock, because the table
+SRAMs are read in every cycle and the capture SRAMs at the clock rate.
+
+One set of constraints serves both grades. The functional constraints read
+the core period in picoseconds from the variable ``CORE_PERIOD``, which each
+sign-off configuration sets for its grade and the flow sets to 678.1, and
+create ``aclk`` with exactly twice that period. Every ``aclk`` edge then lies
+on a ``clk`` edge at either grade, and every path between the clocks keeps one
+core period. If the ``aclk`` period were typed separately and rounded
+(1,356.3 ps against 678.1 ps), ``aclk`` edge *m* would fall 0.1\ *m* ps after
+``clk`` edge 2\ *m*, and the timer would check every path from ``clk`` into
+``aclk`` against a setup relation of 0.1 ps.
 
 Resets
 ------
@@ -79,10 +145,11 @@ chains (see Scan).
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Each reset must be held low for at least 8 ``clk`` cycles (4 ``aclk``
-cycles, 6.51 ns). This covers two cycles of the slower clock for its
-synchronizer, one cycle to clear every register behind it, and one cycle of
-margin for a port edge close to a clock edge. Every clock runs during reset.
+Each reset must be held low for at least 8 ``clk`` cycles (4 ``aclk`` cycles),
+which is 6.51 ns at 1.2288 GHz and 5.42 ns at 1.47456 GHz. This covers two
+cycles of the slower clock for its synchronizer, one cycle to clear every
+register behind it, and one cycle of margin for a port edge close to a clock
+edge. Every clock runs during reset.
 
 What a reset does
 ~~~~~~~~~~~~~~~~~
@@ -242,10 +309,10 @@ document.
 Clipping flag
 ~~~~~~~~~~~~~
 
-Release 2.1 adds ``CLIPPED``, bit 5 of ``STATUS``, so that firmware can
-discard a snapshot in which the DAC clipped. The saturation flags cannot tell
-this, since they also collect saturations outside the index window and stay
-set until firmware clears them.
+``CLIPPED``, bit 5 of ``STATUS``, shows that the DAC clipped during the last
+index window, so that firmware can discard that snapshot. The saturation flags
+cannot tell this, since they also collect saturations outside the index window
+and stay set until firmware clears them.
 
 ``CLIPPED`` is set when any lane's rounded sum *u* lies outside −8,192 to
 8,191 (the set term of the saturation flags, so a muted word never counts) in
@@ -498,6 +565,47 @@ The accumulators are split into a west bank (rise accumulators and phases 0 to
 the mapper. The capture unit broadcasts indices and rounded residuals to both
 banks through registered repeaters, and each bank decodes its own masks.
 
+Each bank has three register stages ahead of its accumulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Contents
+   * - input
+     - the last repeater of the broadcast: ``CORR_WIDTH`` indices and rounded
+       residuals, and the slice of the memory word that they come from
+   * - mask
+     - each sample's switching mask over the bank's 31 cells, four copies of
+       each rounded residual, and the code step (zero in a slice without its
+       lane) and rounded residual of each of the bank's phases
+   * - increment
+     - each cell's sum of the rounded residuals of the samples in which it
+       switched, and each phase's product of code step and rounded residual
+   * - accumulator
+     - the 24-bit saturating total of each cell and phase
+
+Each copy of a rounded residual feeds the sums of one group of cells: cells 0
+to 7, 8 to 15, 16 to 23 and 24 to 30. A residual register thus drives at most
+eight adder trees instead of 31. The four copies load the same value at the
+same edge, so they change no result and no cycle.
+
+Result readback
+~~~~~~~~~~~~~~~
+
+A result read is a core request. At the ``clk`` edge at which the core takes
+a request, 70 enable registers, one for each result, load the decode of its
+address, and a result read sets exactly the enable of its result. The west
+bank receives the 35 enables of results 0 to 30 and 62 to 65, and the east
+bank those of results 31 to 61 and 66 to 69. Each bank drives the AND-OR of
+its accumulators under their enables, which is zero when none of its enables
+is set. The two outputs are ORed and registered at the next edge, and the
+response register takes the sign-extended value one edge later. A read
+therefore returns the value that the accumulator holds in the core cycle
+after the request is taken. The address decode lies ahead of the enable
+registers, so the path from them across both banks to the readback register
+holds only the AND-OR and its wire.
+
 Table access
 ------------
 
@@ -668,8 +776,9 @@ A grid on the same columns covers the other rows. Its six rows divide the
 left at the top. Of its 84 points, 52 lie outside the macro keep-outs and the
 lane channels and get a group. That makes 78 groups, 1,170 cells and 154.7 um2,
 2.8% of the standard-cell area. The saturation flags add 21.5 um2 (0.08
-points) and the spares 0.55 points, so utilization rises from 47.99% in
-release 1.0 to 48.61%, measured on the DEF written by the spare stage.
+points) and the spares 0.55 points, so utilization rose from 47.99% in
+release 1.0 to 48.61% in release 2.0, measured on the DEF written by the spare
+stage.
 
 On the open grid no cell is farther than half the diagonal of a grid step from
 a group's centre (12.3 um), and in a lane channel no farther than 8.7 um.
@@ -692,44 +801,6 @@ the group is ``x<X>y<Y>`` from its lower-left corner in whole micrometres, so
 that an ECO finds the nearest group by query. The integration notes list every
 spare with its place.
 
-Release 2.1 ECO
-~~~~~~~~~~~~~~~
-
-Release 2.1 builds ``CLIPPED`` from spare cells and new metal on the routed
-database of release 2.0. Every instance keeps its master, place and
-orientation, fill, decaps and taps included, so the 2.1 layout uses the 2.0
-base masks. The ECO stage starts only when the 2.0 routed DEF that make
-rebuilds has the digest of the released layout's base content, which is
-committed with its generator. It stops on any other.
-
-The logic is mapped by hand, in 7 flops and 18 gates. Each lane pair's set
-term is an AO22 of the two lanes' overflow and inverted mute terms, loaded
-into a flop of the group at the mouth of its lane channel. The four flops'
-inverted outputs are combined westward along the north band, two channels at
-a time (a NAND2, an inverter and a NOR2 in the channels, a NAND2 at lane
-pair 0), and a spare BUFx4 repeats the result halfway to the capture
-control, since that run is about 70 um. By the capture control, one flop
-delays the index write, a NAND2 and a NOR2 qualify it with the error flag and
-the accepted arm, a second flop holds the result, and the sticky flop's next
-state is an AOI22 of its own inverted output, the set term and the clear
-(core reset or accepted arm, an OAI22 used as a NAND2). Two AO22 gates add
-the bit and the ``ID`` term to the read data of bits 5 and 4, whose AO32 load
-gates move their two data pins to the new nets. Terms without names in the
-netlist (lane overflow, accepted arm, index write, register decodes) are
-found by simulating the 2.0 netlist on random states. The spares are chosen
-by query near the nets that they join, each spare flop among those clocked
-from ``clk``'s ungated branch, and a spare in a drc window that no release 2.0
-draw covered costs 20 um more in the choice.
-
-A used spare has its don't-touch lifted while it is wired and set again, and
-its tie pins disconnected. Nothing else of the base leaves its net but the two
-AO32 pins of each read data bit. The edited nets lose their wires and are
-routed in a scratch copy of the layout in which every other net is held as
-fixed special wiring, so the router can move nothing else, and their wiring is
-spliced into the edited layout. M8, M9 and their vias carry only the power
-grid and are not touched. The stage writes its change list and then extracts
-and times every endpoint at SS and FF.
-
 Clock tree
 ----------
 
@@ -737,9 +808,11 @@ Clock tree
 the whole die. The SRAM clock pins hang on the register tree, not on a
 separate macro tree. The port registers of ``clk`` (north, south and west) and
 the AXI registers of ``aclk`` are built to within 25 ps of their group's mean
-arrival at SS, and the leaf slew to 50 ps at TT, which leaves margin to the
-sign-off limits of 40.7 ps and 60 ps. ``aclk`` feeds a small tree in the west
-region whose mean arrival matches that of ``clk`` within 30 ps.
+arrival at SS, and the leaf slew to 50 ps at TT. This leaves margin to the
+sign-off limits, which are 60 ps of clock slew and port registers within 5% of
+the period of their mean arrival (40.7 ps for ``clk`` at 1.2288 GHz, 33.9 ps
+at 1.47456 GHz). ``aclk`` feeds a small tree in the west region whose mean
+arrival matches that of ``clk`` within 30 ps.
 
 The constraints hold the clock slew to 60 ps on every pin of both trees, in
 both modes, and the tree is built to meet that at SS, where slews are
@@ -755,8 +828,9 @@ Rails on M1 and M2 feed a mesh of M8 horizontal and M9 vertical straps over the
 whole block, with M5 and M6 straps as sparse as the static drop allows. M7
 carries no power strap, so the mapper's long vertical nets keep its tracks.
 The M8 and M9 straps are the block's supply pins. The static drop is at most
-3% of each rail, with 3 mW for each table SRAM and 2 mW for each capture SRAM.
-The SRAMs' M4 supply pins are reached by straps over each macro.
+3% of each rail at either grade, with the SRAM power of the grade (see Speed
+grades). The faster grade's figures are the larger, so they set the grid. The
+SRAMs' M4 supply pins are reached by straps over each macro.
 
 Scan
 ----
@@ -785,40 +859,77 @@ The flops below stay out of the chains:
 Timing budgets
 --------------
 
-The budgets are at SS with 5% OCV derates and 25 ps of setup uncertainty. Port
-budgets count from the mean clock arrival at the registers.
+The budgets are at SS with 5% OCV derates and 25 ps of setup uncertainty, for
+the core period *T* of each grade. A path between registers of ``clk`` has
+*T* − 25 ps. With the late derate of 5% on its cells and wires, that holds
+about 750 ps of cell and wire delay at 813.8 ps and about 620 ps at 678.1 ps,
+as the libraries give the delays without derate. Port budgets count from the
+mean clock arrival at the registers, so a port path inside the block has the
+period of its clock less the external delay and the uncertainty.
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Budget
+     - Budget at 813.8 ps
+     - Budget at 678.1 ps
      - Planned use
    * - table SRAM read to correction register
-     - 789 ps
+     - 788.8 ps
+     - 653.1 ps
      - 240 ps access (218 ps derated by 10%), lane channel wire, 4:1 entry
        mux, setup
+   * - correction register to stage 5 code
+     - 788.8 ps
+     - 653.1 ps
+     - 18-bit add, shift and clamp to 14 bits
    * - lane code register to mapper register
-     - 789 ps
+     - 788.8 ps
+     - 653.1 ps
      - up to 160 um of wire and a 5-to-31 decode
    * - mapper register to output register
-     - 789 ps
+     - 788.8 ps
+     - 653.1 ps
      - up to 180 um of wire on M5 to M7
-   * - output register to ``dac_cell``
-     - 459 ps
-     - clock to output and a short wire (813.8 − 330 − 25)
-   * - ``duc_data`` to input register
-     - 424 ps
-     - a short wire (813.8 − 365 − 25)
-   * - ``obs_data`` and ``mute`` to input register
-     - 384 ps
-     - a short wire (813.8 − 405 − 25)
+   * - mask register to increment register
+     - 788.8 ps
+     - 653.1 ps
+     - each cell's sum over ``CORR_WIDTH`` samples, from residual copies that
+       each feed at most eight cells
    * - accumulator loop
-     - 789 ps
+     - 788.8 ps
+     - 653.1 ps
      - 24-bit add and saturation
+   * - result enables to readback register
+     - 788.8 ps
+     - 653.1 ps
+     - AND-OR of 35 results in each bank, OR of the two banks, wire across
+       both banks
+   * - paths between ``clk`` and ``aclk``
+     - 788.8 ps
+     - 653.1 ps
+     - one core period less the uncertainty
+   * - output register to ``dac_cell``
+     - 458.8 ps
+     - 323.1 ps
+     - clock to output and a short wire (*T* − 330 − 25)
+   * - ``duc_data`` to input register
+     - 423.8 ps
+     - 288.1 ps
+     - a short wire and setup (*T* − 365 − 25)
+   * - ``obs_data`` and ``mute`` to input register
+     - 383.8 ps
+     - 248.1 ps
+     - a short wire and setup (*T* − 405 − 25)
    * - AXI input to register, register to AXI output
-     - 802 ps
-     - 1627.6 − 800 − 25
+     - 802.6 ps
+     - 531.3 ps
+     - 2\ *T* − 800 − 25
+   * - ``rst_n`` and ``aresetn`` to their synchronizers
+     - 813.8 ps
+     - 678.1 ps
+     - maximum delay of one core period, so that an assertion reaches both
+       clock domains within a cycle
 
 SRAM views and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -859,3 +970,34 @@ exceeds its margin several times, and none of the ten worst hold paths at FF
 in either mode passes through an SRAM, so the flow's hold repair keeps its
 uniform margin and takes no SRAM target. The hold path report of every
 routed layout gives these figures again.
+
+Releases
+--------
+
+The function and layout of each release are below, and the interface document
+gives the ``ID`` of each (section Identification). This document describes
+release 3.0. The ECOs of releases 1.1 and 2.1 are described in the
+specification at their release commits (``ff2c171`` and ``5ef4dd7``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Function
+     - Layout
+   * - 1.0
+     - lookup, mapper, capture and correlators
+     - first layout
+   * - 1.1
+     - saturation flags added
+     - ECO on the routed 1.0 database
+   * - 2.0
+     - that of 1.1
+     - new layout in the 1.0 outline, with spare cells
+   * - 2.1
+     - clipping flag added
+     - metal-only ECO on the routed 2.0 database, using spare cells
+   * - 3.0
+     - that of 2.1, cycle for cycle at every port
+     - new layout at 1.47456 GHz in the 1.0 outline, signed off at both
+       speed grades
