@@ -210,8 +210,14 @@ foreach entry $chains {
 
     # port buffer by hand, since the port is constant under the functional case analysis
     # and port buffering passes it by
+    # It stands at the port, so that the wire from the chain's end is an ordinary net that
+    # repair can buffer. Beside the gate it drove up to 200 um of wire alone (343 ps of slew).
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    $buffer setLocation $x $y
+    set core [$block getCoreArea]
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found pin_x pin_y
+    set buffer_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set buffer_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $buffer_x $buffer_y
     $buffer setPlacementStatus PLACED
     lappend port_buffers $buffer
     [$buffer findITerm A] connect $gated
