@@ -778,7 +778,11 @@ lane channels and get a group. That makes 78 groups, 1,170 cells and 154.7 um2,
 2.8% of the standard-cell area. The saturation flags add 21.5 um2 (0.08
 points) and the spares 0.55 points, so utilization rose from 47.99% in
 release 1.0 to 48.61% in release 2.0, measured on the DEF written by the spare
-stage.
+stage. Synthesized for 678.1 ps, the netlist of release 3.0 has 284 um2 more
+standard-cell area (faster carry networks, the result enables and the residual
+copies), and since the outline stays release 1.0's, utilization after the
+spare stage rises to 49.62% (1.01 points). The floorplan check holds it to
+49.6% within 0.25 points.
 
 On the open grid no cell is farther than half the diagonal of a grid step from
 a group's centre (12.3 um), and in a lane channel no farther than 8.7 um.

@@ -10,9 +10,15 @@ set row_height [expr {round(0.27 * $dbu)}]
 # threshold of the spares
 # A later ECO should not shift the leakage mix, so the spares take the threshold that most
 # cells of the netlist already use.
+# Taps and other cells without a function are left out of the count, since the taps alone
+# (about 2,400, all L) outweighed the difference between L and R at 678.1 ps.
 set counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
-    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
         dict incr counts $vt
     }
 }

@@ -21,7 +21,10 @@ import dac_order  # noqa: E402
 from def_reader import Design, attach_sizes, plain, read_lef_sizes  # noqa: E402
 from spare_list import CELLS, MASTER, SPARE, read_used, spare_cells, unknown_spares  # noqa: E402
 
-TARGET_UTILIZATION = 48.5
+# The outline is release 1.0's, set at 48% for its netlist. The saturation flags and spares of
+# release 2.0 took the spare stage's DEF to 48.61%, and the netlist of the 1.47456 GHz grade
+# adds 284 um2 of cells (faster carry networks, the result enables and the residual copies).
+TARGET_UTILIZATION = 49.6
 UTILIZATION_TOLERANCE = 0.25
 SPARE_REACH_UM = 15.0
 TIE_LOAD_LIMIT = 16
