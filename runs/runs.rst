@@ -238,3 +238,43 @@ file named in the last column.
        with a change)
      - 5,717.4
      - ``release_2_1.rst``
+   * - first placement at 678.1 ps, folded 2.1 RTL
+     - ``bae9605``
+     - detailed placement
+     - -44.5
+     - -196.6
+     - not judged
+     - 0
+     - 
+     - 5,690.0 (taps included, after repair)
+     - ``first_placement_1474.rst``
+   * - the same layout routed, sign-off ``--only slack,clocks,electrical`` at 678.1 ps
+     - ``bae9605``
+     - routed, SIGNOFF FAIL (electrical)
+     - +10.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 router
+     - not recorded
+     - ``first_placement_1474.rst``
+   * - attempt 1: result enables and residual copies
+     - ``76df3f8``
+     - routed, SIGNOFF FAIL (electrical)
+     - +15.7 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0 router
+     - not recorded
+     - ``attempt_1_1474.rst``
+   * - scan output buffers at their ports, whole sign-off of ``peterhead_dpd_1474``
+     - ``e0d0f4a``
+     - GDS, SIGNOFF FAIL (record alone)
+     - +13.3 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 6,006.2
+     - ``attempt_1_1474.rst``
