@@ -114,7 +114,7 @@ clock_report: $(CLOCK_REPORT_DIR)/pass
 
 $(CLOCK_REPORT_DIR)/inputs.sha256: $(ROUTED_DIR)/$(TOP).odb FORCE
 	$(call stamp,$(ROUTED_DIR)/$(TOP).def $(ROUTED_DIR)/$(TOP).spef scripts/clock_report.tcl $(SDC_FILES) \
-	  $(CLOCK_SDC_func) $(CLOCK_SDC_shift),$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES))
+	  $(CLOCK_SDC_func) $(CLOCK_SDC_shift),$(LAYOUT_SETTINGS) $(TYPICAL_LIB_FILES) CORE_PERIOD=$(CORE_PERIOD))
 
 $(CLOCK_REPORT_DIR)/%.txt: $(CLOCK_REPORT_DIR)/inputs.sha256
 	@echo "clock report: $*"

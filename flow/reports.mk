@@ -1,4 +1,5 @@
-# worst hold paths on the routed layout at the fast and slow corners, each mode
+# worst hold paths on the routed layout at the fast and slow corners, each mode, at the build grade
+# No hold check depends on the period, so the report serves both grades.
 # A report is kept only when its run has ended, so a run that fails leaves none. A run
 # fails too where an SRAM's hold margin is missed (the input margin at SS, the output
 # margin at FF).
@@ -15,7 +16,7 @@ HOLD_THREADS := 4
 hold_paths: $(foreach case,$(HOLD_CASES),$(HOLD_PATHS_DIR)/$(case).txt)
 
 $(HOLD_PATHS_DIR)/inputs.sha256: $(ROUTED_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(HOLD_DEF) $(HOLD_SPEF) scripts/hold_paths.tcl $(SDC_FILES) $(HOLD_SDC_func) $(HOLD_SDC_shift),$(LAYOUT_SETTINGS))
+	$(call stamp,$(HOLD_DEF) $(HOLD_SPEF) scripts/hold_paths.tcl $(SDC_FILES) $(HOLD_SDC_func) $(HOLD_SDC_shift),CORE_PERIOD=$(CORE_PERIOD) $(LAYOUT_SETTINGS))
 
 $(HOLD_PATHS_DIR)/%.txt: $(HOLD_PATHS_DIR)/inputs.sha256
 	@echo "hold paths: $*"

@@ -13,6 +13,9 @@ proc read_figures {file} {
     set figures {}
     foreach line [split [read $text] "\n"] {
         switch -regexp -matchvar fields -- $line {
+            {^period clk (\S+) aclk (\S+)$} {
+                dict set figures period [lindex $fields 1]
+            }
             {^clock (\S+) (.*)$} {
                 dict set figures clock [lindex $fields 1] [lindex $fields 2]
             }
@@ -57,12 +60,20 @@ proc edge_offset {clock direction check} {
 
 set faults {}
 set rows {}
+set periods {}
 foreach corner $corners {
     set flat [read_figures [file join $folder flat_$corner.txt]]
     set harness [read_figures [file join $folder harness_$corner.txt]]
     if {![dict exists $flat group] || ![dict exists $harness group]} {
         error "chip harness: no port groups at $corner"
     }
+    if {![dict exists $flat period] || ![dict exists $harness period]} {
+        error "chip harness: no clock period at $corner"
+    }
+    if {[dict get $flat period] != [dict get $harness period]} {
+        lappend faults "$corner: clk period [dict get $harness period] ps in the harness, [dict get $flat period] ps in the flat run"
+    }
+    lappend periods [dict get $flat period]
     dict for {name checks} [dict get $flat group] {
         dict for {check figures} $checks {
             if {![dict exists $harness group $name $check]} {
@@ -144,5 +155,5 @@ foreach row $rows {
         set worst [expr {max($worst, abs([lindex $row 7]))}]
     }
 }
-puts [format "chip harness: every port group timed from the abstract and the timing model at %s as in the flat run, within %.1f ps of its slack beyond the edge offset (bound %.0f ps), clock to output within %.0f ps" \
-    [join $corners " and "] $worst $bound $bound]
+puts [format "chip harness: clk at %s ps, every port group timed from the abstract and the timing model at %s as in the flat run, within %.1f ps of its slack beyond the edge offset (bound %.0f ps), clock to output within %.0f ps" \
+    [join [lsort -unique $periods] " and "] [join $corners " and "] $worst $bound $bound]

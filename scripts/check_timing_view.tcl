@@ -16,8 +16,8 @@ read_verilog $wrapper
 link_design view_check
 
 # clock edge at the port and port times of zero, so that arrivals and checks are the model's
-# own arcs with its insertion delay
-create_clock -name clk -period 813.8 [get_ports clk]
+# own arcs with its insertion delay, which no period changes
+create_clock -name clk -period $::env(CORE_PERIOD) [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports duc_data*]
 set_output_delay 0 -clock clk [get_ports dac_cell*]

@@ -74,6 +74,7 @@ if {$side eq "flat"} {
     set ::clock_tree_built 1
     read_sdc $::env(HARNESS_SDC)
     read_spef $::env(HARNESS_SPEF)
+    puts $out [format "period clk %.1f aclk %.1f" [get_property [get_clocks clk] period] [get_property [get_clocks aclk] period]]
 
     # The port budgets refer to the register picked by at_mean_arrival. Its early and late
     # arrivals set the external edges in this run, where the harness takes the mean.
@@ -123,7 +124,9 @@ if {[get_property [get_cells u_block] ref_name] ne $design} {
 # The mean insertion delay is taken from the block's clock pin, so the flat run's driver
 # delay in front of the pin is taken off.
 set flat [open $::env(HARNESS_FLAT)]
-set clock_lines [lsearch -all -inline -regexp [split [read $flat] "\n"] {^clock }]
+set flat_lines [split [read $flat] "\n"]
+set clock_lines [lsearch -all -inline -regexp $flat_lines {^clock }]
+set period_line [lsearch -inline -regexp $flat_lines {^period }]
 close $flat
 if {[llength $clock_lines] != 2} {
     error "chip harness: no clock figures in $::env(HARNESS_FLAT)"
@@ -136,11 +139,16 @@ foreach line $clock_lines {
     set slew_early($clock) [dict get $figures slew_early]
 }
 
-# clocks at the harness ports
+# clocks at the harness ports, at the grade's core period as in the block's constraints
 # They are propagated although the harness has no tree: with an ideal clock OpenSTA takes the
 # block's registers as ideal too and drops the insertion delay from every arc of the model.
-create_clock -name clk -period 813.8 -waveform {0 406.9} [get_ports clk]
-create_clock -name aclk -period 1627.6 -waveform {0 813.8} [get_ports aclk]
+set core_period $::env(CORE_PERIOD)
+if {$period_line eq "" || abs([dict get [lrange $period_line 1 end] clk] - $core_period) > 0.05} {
+    error "chip harness: the flat run of $::env(HARNESS_FLAT) was timed at another period than $core_period ps"
+}
+create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports clk]
+create_clock -name aclk -period [expr {2.0 * $core_period}] -waveform [list 0 $core_period] [get_ports aclk]
+puts $out [format "period clk %.1f aclk %.1f" [get_property [get_clocks clk] period] [get_property [get_clocks aclk] period]]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]

@@ -1,17 +1,3 @@
-# Clock arrival, skew and slew of the built tree, one corner and one mode a session.
-#
-#   openroad -exit -no_splash scripts/clock_report.tcl
-#
-# Reads from the environment: CLOCK_DEF (placed or routed DEF), CLOCK_SPEF (extracted
-# parasitics; estimated from the placement when empty), CLOCK_LIBS, CLOCK_CORNER (SS, TT or
-# FF), CLOCK_MODE and CLOCK_SDC, CLOCK_REPORT (output file), and the limits CLOCK_PORT_SKEW_PCT
-# (5, the share of each clock's period by which a port register may stand off the clock's
-# mean arrival) and the build targets CLOCK_GROUP_SKEW_PS (25, at SS), CLOCK_LEAF_SLEW_PS
-# (50, at TT) and CLOCK_MATCH_PS (30, aclk against clk). The clock slew limit is the
-# clock-path max transition that the SDC sets for each clock, judged at every corner.
-# Exits 1 where a sign-off figure is over, and 2 where the inputs can't be read or the SDC
-# sets no clock slew limit.
-
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -25,6 +11,11 @@ proc setting {name {default ""}} {
 
 set corner [setting CLOCK_CORNER]
 set mode [setting CLOCK_MODE]
+
+# sign-off limit and build targets
+# The port skew limit is a share of each clock's period as the SDC gives it, so it follows the
+# grade's core period in functional mode. The clock slew limit is the SDC's clock-path max
+# transition, judged at every corner. The group target applies at SS and the leaf target at TT.
 set port_skew_pct [setting CLOCK_PORT_SKEW_PCT 5]
 set group_target [setting CLOCK_GROUP_SKEW_PS 25]
 set leaf_target [setting CLOCK_LEAF_SLEW_PS 50]

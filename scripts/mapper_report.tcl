@@ -90,7 +90,8 @@ foreach net [lsort -unique $all_nets] {
 }
 
 set report [open $::env(MAPPER_REPORT) w]
-puts $report "mapper paths on $::env(MAPPER_DEF) with $::env(MAPPER_SPEF), $corner, $::env(MAPPER_SDC)"
+puts $report [format "mapper paths on %s with %s, %s, %s, clk %s ps" $::env(MAPPER_DEF) $::env(MAPPER_SPEF) $corner \
+    $::env(MAPPER_SDC) [format %.1f [get_property [get_clocks clk] period]]]
 puts $report ""
 puts $report [format "%-30s %6s %5s %9s %9s %5s %10s %10s %11s %11s" \
     paths starts ends "setup ps" "hold ps" nets "net max um" "path max" "path median" "total um"]

@@ -1,6 +1,10 @@
-# sta -no_splash -exit scripts/netlist_timing.tcl, with NETLIST set to a flat netlist of the top
-# Times a netlist at SS under the functional constraints, with ideal clocks and no wires, and
-# lists the worst paths of each clock and unit with their start, end, logic depth and slack.
+# The functional constraints take the grade's core period from the environment.
+foreach name {NETLIST CORE_PERIOD} {
+    if {![info exists env($name)]} {
+        puts "netlist timing: $name is not set"
+        exit 1
+    }
+}
 
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {

@@ -3,7 +3,7 @@
 module xcheck_tb;
   import dpd_dac_order_pkg::*;
 
-  localparam realtime CLK_PERIOD = 813.8ps;
+  localparam realtime CLK_PERIOD = 678.1ps;
   localparam int RESET_CYCLES = 8;
   localparam int ACCEPT_CYCLES = 6;
   localparam int RESPONSE_CYCLES = 64;
