@@ -278,3 +278,14 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 6,006.2
      - ``attempt_1_1474.rst``
+   * - spare threshold over cells with a function; ``--record`` runs of
+       ``peterhead_dpd_1474`` and ``peterhead_dpd``
+     - ``f1edc89``
+     - GDS, SIGNOFF PASS both
+     - +17.4 at 678.1 ps, +153.1 at 813.8 ps (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules
+     - 6,004.2
+     - ``attempt_1_1474.rst``
