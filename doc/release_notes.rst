@@ -1,6 +1,262 @@
 Peterhead-DPD release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 adds a speed grade of 1.47456 GHz (11.79648 GS/s) to the block.
+It is one new layout, built at a core clock of 678.1 ps (``aclk`` 1,356.2 ps)
+and signed off at both grades, with the configuration ``peterhead_dpd_1474``
+at 678.1 ps and ``peterhead_dpd`` at 813.8 ps. The function is that of release
+2.1 cycle for cycle at every port, and ``ID`` still reads 0x50440210. The
+outline, pins and pin order are those of release 1.0, and the abstract LEF
+equals that of release 2.0 byte for byte. The release 2.1 patches are folded
+into the RTL, which changes in two places for the faster clock: the result
+select is decoded into 70 enable registers as the core takes a request, and
+each residual of the correlators' mask stage is held in one copy for each
+group of eight cells. Neither changes a cycle at the ports (specification,
+sections Speed grades, Timing budgets, Result readback and Correlators;
+integration notes, section Changes in release 3.0). Release 3.0 is at commit
+``RELEASE_COMMIT``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The layout of commit ``f1edc89`` (routed DEF SHA-256
+``44264fcb3c589cad565c938b634ae886a80836e307748b85b2563b51c91fceed``, GDS
+SHA-256 ``70548cd9c4245353b77b55eb927f5530ea2e70462fbcb2daaf0d4e3c30b61a2f``)
+was signed off at both grades by ``signoff run`` with ``--record``, first with
+``signoff/peterhead_dpd_1474.toml`` and then with
+``signoff/peterhead_dpd.toml`` on the same DEF and GDS. Each run ended in
+**SIGNOFF PASS** with 28 checks passed (lock among them; frozen, antenna,
+rebuilt, levels, faults and record not applicable, since a recording run
+writes its figures to ``runs/signoff.csv`` instead of comparing them) and
+nothing pending. Every own check passed on the same layout: scan shift
+through all 16 chains of the routed netlist, the four-state reset run of the
+RTL and the routed netlist, the SRAM enable check, the cycle counts at the
+ports against release 2.1, the floorplan, spare, pin order, scan and Vt
+rules, the clock report and the hold path report at every corner and mode,
+and the hand-off at both grades with its read-back, SDC checks, chip-level
+trials, mapper reports and the comparison of the abstract with release
+2.0's. The runs that led to this layout are in the run records *First
+placement at 678.1 ps* and *Attempt 1 at 678.1 ps: result enables and
+residual copies*.
+
+Views
+~~~~~
+
+``make handoff`` writes the views into ``build/handoff/``, and the constraint
+files of the 1.2288 GHz grade into ``build/handoff/grade_1228/``. The layout,
+abstract, netlist, parasitics and timing models serve both grades, since the
+models' arcs do not depend on the period. The two sets of constraint files
+differ only in the clock periods and in the maximum delay of the reset ports,
+one core period of the grade. Their sizes and SHA-256 sums from the hand-off
+run on the signed-off layout are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Bytes
+     - SHA-256
+   * - ``peterhead_dpd.gds``
+     - layout, kit cells merged, SRAMs as empty cells
+     - 58,834,938
+     - ``70548cd9c4245353b77b55eb927f5530ea2e70462fbcb2daaf0d4e3c30b61a2f``
+   * - ``peterhead_dpd.lef``
+     - abstract, byte for byte that of release 2.0
+     - 114,028
+     - ``a032f0b548cfcb9b503745eee9b2751c4c675c32f3f2603075c1d05343b3e254``
+   * - ``peterhead_dpd.v``
+     - routed netlist without tap, decap and filler cells, spares included
+     - 8,562,682
+     - ``bd056c527597cf6f2e13413c6404134a23a4681af0627ff904525b24d7298225``
+   * - ``peterhead_dpd.spef``
+     - extracted parasitics
+     - 50,411,061
+     - ``751d15375bb7f873d9be1f8fb2ee1963b40304e6839c24bc9ec050141b279c3a``
+   * - ``peterhead_dpd_SS.lib``
+     - timing model, SS, both grades
+     - 1,998,993
+     - ``92c0dcd4d09d2ded3e242b051b8b73ce9cf8477c769a0c452f29b507e483ec65``
+   * - ``peterhead_dpd_TT.lib``
+     - timing model, TT, both grades
+     - 1,976,853
+     - ``df873cd59e6687ab229e4e7dfe7332e68737e1d32ecbe2e10867ee97da36f2e4``
+   * - ``peterhead_dpd_FF.lib``
+     - timing model, FF, both grades
+     - 2,015,120
+     - ``eb6830263d0794a6325de0a90b5df299bed7e6d595cbf8681057593831a5c2e2``
+   * - ``func_SS.sdc``
+     - functional constraints, SS, 678.1 ps
+     - 4,080
+     - ``f59a64fe2f60b2af9ebffd629e223511d5539395df7cc79675b5ca9be5a728a0``
+   * - ``func_TT.sdc``
+     - functional constraints, TT, 678.1 ps
+     - 4,074
+     - ``5923b99f14bf7befd151b00572534207bfed870b3912fe6d62082f67d66e6153``
+   * - ``func_FF.sdc``
+     - functional constraints, FF, 678.1 ps
+     - 4,087
+     - ``07a6a35cadcab449e1a3c2d088d33d22a74c83da102a07c0578ac2df41a4397b``
+   * - ``shift_SS.sdc``
+     - scan shift constraints, SS, 678.1 ps grade
+     - 4,129
+     - ``c90a1fdc23404fa926ba114d65b65320c4c30f1fbb4ecc8cd1363021e3521bae``
+   * - ``shift_TT.sdc``
+     - scan shift constraints, TT, 678.1 ps grade
+     - 4,121
+     - ``35ebc8c34b2de6a2b18a4b9b1598c890420d7cc15476d8d2993ee6908ed849b8``
+   * - ``shift_FF.sdc``
+     - scan shift constraints, FF, 678.1 ps grade
+     - 4,135
+     - ``63e5e627f305988dcd7172907d2ad7015c37b2302ca252f50f0400523dc2bc4a``
+   * - ``grade_1228/func_SS.sdc``
+     - functional constraints, SS, 813.8 ps
+     - 4,079
+     - ``0bc3791715e53637d1d3ce9e267e91121aab8cc002da3761a606931d8bb38ecb``
+   * - ``grade_1228/func_TT.sdc``
+     - functional constraints, TT, 813.8 ps
+     - 4,073
+     - ``1f9a92894364676f651399ee9fb68394597a54cb1bedaafa9833768fe96dde07``
+   * - ``grade_1228/func_FF.sdc``
+     - functional constraints, FF, 813.8 ps
+     - 4,086
+     - ``38f33a1fc3cb028dabd5f0ed0fa0f8fcaadad1e96d9745b5d4028f2d9013399e``
+   * - ``grade_1228/shift_SS.sdc``
+     - scan shift constraints, SS, 813.8 ps grade
+     - 4,129
+     - ``ac1116bd6a4f76b1363208d39ed1af3107aeeb1d282871be0bea0454102cc959``
+   * - ``grade_1228/shift_TT.sdc``
+     - scan shift constraints, TT, 813.8 ps grade
+     - 4,121
+     - ``e224dbeb494d21ebb8d176e77e406ca7625a7f5df5e8527daca1b6499c1effd5``
+   * - ``grade_1228/shift_FF.sdc``
+     - scan shift constraints, FF, 813.8 ps grade
+     - 4,135
+     - ``06e2a9bddfaf9913ac70e57533362ac36111e9891a3da4dce4f48ea0214bd787``
+
+The routed DEF has the SHA-256
+``44264fcb3c589cad565c938b634ae886a80836e307748b85b2563b51c91fceed``.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - 1.47456 GHz grade
+     - 1.2288 GHz grade
+     - Release 2.1
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks (recorded run)
+     - SIGNOFF PASS, 28 checks (recorded run)
+     - SIGNOFF PASS, 30 checks (release run)
+   * - setup slack, functional mode at SS
+     - at least 0
+     - +17.4 ps
+     - +153.1 ps
+     - +27.7 ps
+   * - setup slack, scan shift at SS
+     - at least 0
+     - +578.6 ps
+     - +714.3 ps
+     - not given
+   * - hold slack at FF, both modes
+     - at least 0
+     - +6.2 ps
+     - +6.2 ps
+     - +7.53 ps
+   * - samples per cycle and latency, sustained workload
+     - at least 8; at most 10 cycles
+     - 8; 7
+     - 8; 7
+     - 8; 7
+   * - port-register skew; clock slew at the registers at TT
+     - 33.9 ps at 1.47456 GHz, 40.7 ps at 1.2288 GHz; 60 ps
+     - 12.1 ps; 27.3 ps
+     - 12.1 ps; 27.3 ps
+     - release 2.0: 11.7 ps; 28.6 ps
+   * - static drop and power over the workload (estimates)
+     - at most 3 %; none set
+     - 1.39 %; 85.9 mW
+     - 1.16 %; 71.8 mW
+     - 1.155 %; 71.60 mW
+   * - cells synthesized; placed
+     - planned 31,000; ceiling 62,000
+     - 33,391; 39,687 with 1,170 spares
+     - the same layout
+     - 31,051; 37,634
+   * - SLVT share of the routed cells
+     - at most 28 %
+     - 10.1 %
+     - the same layout
+     - release 2.0: 5.2 %
+   * - utilization after the spare stage
+     - 49.6 % within 0.25 points
+     - 49.62 %
+     - the same layout
+     - 48.61 %
+   * - spare cells left; worst distance from a standard cell to a complete
+       group
+     - at most 15 um
+     - 1,170 in 78 complete groups; 14.05 um
+     - the same layout
+     - 1,145, 69 groups complete; 29.2 um
+   * - mapper, worst setup at SS and hold at FF
+     - reported
+     - +111.2 ps and +28.2 ps
+     - +246.9 ps and +28.2 ps
+     - release 2.0: +150.8 ps and +24.5 ps
+   * - mapper, most wire on one path; longest net
+     - reported
+     - 161.6 um at SS (167.0 um at FF); 122.1 um
+     - the same layout
+     - release 2.0: 165.6 um; 99.0 um
+   * - signal wire; vias
+     - none set
+     - 367,970 um; 360,493
+     - the same layout
+     - 363,593 um; 349,069
+   * - coverage; mutants
+     - 90 %; 85 % of all, 70 % of control
+     - 100 % lines, 98.7 % branches; 30 of 30, 19 of 20
+     - the same
+     - the same
+
+The sign-off, timing, workload, drop, power, size, wire, coverage and mutant
+figures are from the two recorded sign-off runs, each at its grade. The SLVT
+share, utilization, spare and distance figures are from the own floorplan
+check and Vt rule on the routed DEF and the DEF of the spare stage. The
+mapper figures are from the mapper report of the hand-off run at each grade's
+period. The workload ran at each grade's clock, busy from 2,964.6 to
+6,395.9 ns at 1.47456 GHz and from 3,559.2 to 7,678.9 ns at 1.2288 GHz, for
+10,313 cycles in both. Per-corner figures of both grades, such as insertion
+delays, port slacks and the chip-level trial, are given in the integration
+notes.
+
+Estimates and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slack through an SRAM, the SRAM power and the static drop rest on the
+SRAMs' typical-only view and on the SRAM figures of each configuration (3.6
+and 2.4 mW at 1.47456 GHz, 3.0 and 2.0 mW at 1.2288 GHz), so those figures
+are estimates. The power leaves out glitches, since its activity comes from a
+run without cell delays. Control mutant 103 (lane 1's table enable held at 1)
+survives the sign-off mutant check, as in releases 2.0 and 2.1, and the own
+SRAM enable check catches it. The comparison of the routed netlist with the
+RTL is not a full proof: 639 of 22,687 compare points, the readback register
+``result_word`` among them, rest on 64 random runs of 20,000 cycles with no
+difference, as 643 points did in release 2.0. The drc deck ran on 65 of the
+die's 325 windows in each run, and no further seeds were drawn on this
+layout. The chip-level trial covers SS and FF in functional mode, and the TT
+view has not been tried in it. No metal-only ECO has been made on this
+layout's spares.
+
 Release 2.1
 -----------
 
@@ -9,9 +265,10 @@ a capture's index window saturates any lane, so that firmware can discard a
 snapshot in which the DAC clipped. ``ID`` reads 0x50440210. The change is a
 metal-only ECO on the routed database of release 2.0: 25 spare cells (7 flops
 and 18 gates) and the wiring of 65 nets, with every cell, the fill, the clock
-trees, the pins, the outline and M8 and M9 as in release 2.0 (specification,
-sections Clipping flag and Release 2.1 ECO; integration notes, section Changes
-in release 2.1). The abstract LEF is that of release 2.0 byte for byte.
+trees, the pins, the outline and M8 and M9 as in release 2.0 (specification
+at commit ``5ef4dd7``, sections Clipping flag and Release 2.1 ECO; integration
+notes at the same commit, section Changes in release 2.1). The abstract LEF is
+that of release 2.0 byte for byte.
 Release 2.1 is at commit ``5ef4dd7``.
 
 What is signed off
@@ -207,9 +464,10 @@ macro places of release 1.0. Its RTL holds ``SATURATION`` (0x0010), one sticky
 flag per DAC phase, with the function and rules of release 1.1, and ``ID``
 reads 0x50440200. It adds 78 groups of spare cells (1,170 cells, 154.7 um2),
 tied low and marked don't-touch, for later fixes in metal alone
-(specification, section Spare cells; integration notes, section Changes in
-release 2.0, with the list ``doc/spare_cells.csv``). The abstract LEF is that
-of release 1.0 byte for byte. Release 2.0 is at commit ``61de8c1``.
+(specification, section Spare cells; integration notes at commit ``61de8c1``,
+section Changes in release 2.0, with the list ``doc/spare_cells.csv``). The
+abstract LEF is that of release 1.0 byte for byte. Release 2.0 is at commit
+``61de8c1``.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -529,9 +787,9 @@ and SHA-256 sums from the release run are:
 
 The ECO's routed DEF has the SHA-256
 ``b879cfe538022f801c8c12c9fd8a1842f1706ca72f4365535c672745e52ffb7c``.
-The use of each view is as for release 1.0. The integration notes (*Peterhead-DPD
-integration notes*, section Release 1.1) give the insertion delays and clock
-bounds that moved.
+The use of each view is as for release 1.0. The integration notes at commit
+``61de8c1`` (*Peterhead-DPD integration notes*, section Changes in release 2.0)
+give the insertion delays and clock bounds of release 1.1.
 
 Figures
 ~~~~~~~
@@ -751,8 +1009,8 @@ Figures
 The workload, coverage and mutant figures are from the release run's
 testbench on the RTL, the timing, power and size figures from its sign-off of
 the routed layout, and the mapper figures from its ``make mapper_report``.
-Per-corner figures are given in the integration notes and in
-``runs/release_1_0.rst``.
+Per-corner figures are given in the integration notes at commit ``9d523b6``
+and in the run record *Release 1.0: hand-off views and the release run*.
 
 Estimates
 ~~~~~~~~~

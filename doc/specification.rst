@@ -927,7 +927,7 @@ period of its clock less the external delay and the uncertainty.
      - a short wire and setup (*T* − 405 − 25)
    * - AXI input to register, register to AXI output
      - 802.6 ps
-     - 531.3 ps
+     - 531.2 ps
      - 2\ *T* − 800 − 25
    * - ``rst_n`` and ``aresetn`` to their synchronizers
      - 813.8 ps
