@@ -17,7 +17,7 @@ each residual of the correlators' mask stage is held in one copy for each
 group of eight cells. Neither changes a cycle at the ports (specification,
 sections Speed grades, Timing budgets, Result readback and Correlators;
 integration notes, section Changes in release 3.0). Release 3.0 is at commit
-``RELEASE_COMMIT``.
+``c0e3648``.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -41,6 +41,12 @@ trials, mapper reports and the comparison of the abstract with release
 2.0's. The runs that led to this layout are in the run records *First
 placement at 678.1 ps* and *Attempt 1 at 678.1 ps: result enables and
 residual copies*.
+
+``make signoff SIGNOFF_FLAGS=--release`` was then run from a clean checkout of
+``c0e3648`` with an empty build folder. It rebuilt the same routed DEF and GDS
+bit for bit, both ``signoff run ... --release`` ended in **SIGNOFF PASS** with
+29 checks (record 20 of 20 among them) and nothing pending, and every own
+check passed again (run record *Release 3.0*).
 
 Views
 ~~~~~

@@ -289,3 +289,15 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules
      - 6,004.2
      - ``attempt_1_1474.rst``
+   * - release 3.0, ``--release`` runs of both configurations from a clean
+       checkout; drc under eight further seeds
+     - ``c0e3648``
+     - GDS, SIGNOFF PASS both, views
+     - +17.4 at 678.1 ps, +153.1 at 813.8 ps (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules in nine draws (189 of 325
+       windows)
+     - 6,004.2
+     - ``release_3_0.rst``
