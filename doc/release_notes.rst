@@ -46,7 +46,8 @@ residual copies*.
 ``c0e3648`` with an empty build folder. It rebuilt the same routed DEF and GDS
 bit for bit, both ``signoff run ... --release`` ended in **SIGNOFF PASS** with
 29 checks (record 20 of 20 among them) and nothing pending, and every own
-check passed again (run record *Release 3.0*).
+check passed again, and the views below were written again with the same
+sums (run record *Release 3.0*).
 
 Views
 ~~~~~

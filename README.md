@@ -23,7 +23,7 @@ is in `doc/layout_routed.png`.
 
 | Release | Commit | Content |
 |---|---|---|
-| 3.0 | not yet released | the 1.47456 GHz speed grade: release 2.1's function, one new layout in the 1.0 outline signed off at 1.2288 and 1.47456 GHz, `ID` 0x50440210 |
+| 3.0 | `c0e3648` | the 1.47456 GHz speed grade: release 2.1's function, one new layout in the 1.0 outline signed off at 1.2288 and 1.47456 GHz, `ID` 0x50440210 |
 | 2.1 | `5ef4dd7` | `CLIPPED` in `STATUS` bit 5 as a metal-only ECO on the routed 2.0 database, `ID` 0x50440210 |
 | 2.0 | `61de8c1` | saturation flags in the RTL, 78 spare-cell groups, new layout in the 1.0 outline, `ID` 0x50440200 |
 | 1.1 | `ff2c171` | `SATURATION` as an ECO on the routed 1.0 database, `ID` 0x50440110 |
@@ -36,11 +36,19 @@ left main. Releases 2.1, 2.0, 1.1 and 1.0 build from `5ef4dd7`, `61de8c1`,
 
 ## Status
 
-**Release 3.0 is signed off at both grades on the layout of `f1edc89`, and its
-release run from a clean checkout has not yet been made.** The `--record`
-runs of `signoff/peterhead_dpd_1474.toml` and `signoff/peterhead_dpd.toml`
-ended in SIGNOFF PASS (28 checks each) with nothing pending, and every own
-check passed on that layout.
+**Release 3.0 is at commit `c0e3648` and is signed off at both grades.**
+`make signoff SIGNOFF_FLAGS=--release` was run from a clean checkout of that
+commit with an empty build folder. It built the layout from the RTL to the
+GDS at 678.1 ps, bit for bit that of `f1edc89`, and `signoff run
+signoff/peterhead_dpd.toml --release` and `signoff run
+signoff/peterhead_dpd_1474.toml --release` each ended in SIGNOFF PASS (29
+checks, record among them) with nothing pending. Every own check passed
+in the same run, the hand-off at both grades among them, whose views have
+the sums that the release notes give. Each configuration compared its figures with those recorded by
+a `--record` run of its own on the same layout (`runs/release_3_0.rst`,
+`runs/release_3_0_signoff.txt`). `signoff/pending` is empty and therefore
+absent. The faster grade meets 678.1 ps after one batch of RTL changes, so no
+second or third attempt was needed.
 
 Closed in release 3.0: the fold of release 2.1 (the folded sources synthesize
 to 31,051 cells at 813.8 ps, as the 2.1 patched copy did), one set of
@@ -66,7 +74,11 @@ Open points:
   49.62% in release 1.0's outline, against 48.61% in release 2.0. The floorplan
   check's target follows the faster netlist (specification, Spare cells).
 - The setup margin at 678.1 ps is +17.4 ps, 2.6% of the period, and the
-  Liberty view's minimum period at SS is a few ps under 678.1 ps.
+  SS timing view gives a minimum clk period of 672.4 ps, 5.7 ps under 678.1 ps.
+- The drc check ran on the 3.0 GDS in nine draws (the default draw and seeds
+  1 to 8), with no marker beyond the stock rules. They drew 189 of the 325
+  windows; the other 136, mostly over the SRAMs, are **not checked**
+  (`runs/drc_windows_release_3_0.txt`).
 - The port cycle-count check covers one configuration (`CORR_WIDTH` 8, delay
   19, one burst) and sees a one-cycle shift of `DONE` in two reads only. It
   does not cover resets in traffic or table and mute collisions.
@@ -79,10 +91,9 @@ Open points:
 
 ## Targets and results
 
-Figures are those of release 3.0, from the sign-off runs of both
-configurations on the layout of `f1edc89` (`runs/release_3_0_record_1474.txt`,
-`runs/release_3_0_record_1228.txt`) and the own checks on that layout, unless
-the row says otherwise. The release run rebuilt that layout (see Status).
+Figures are those of release 3.0, from the release run of commit `c0e3648`
+and its own checks (`runs/release_3_0_signoff.txt`), which equal those of the
+`--record` runs on the same layout, unless the row says otherwise.
 Figures marked (estimate) rest on the SRAMs' typical-only view.
 
 | Target | Specification | 1.2288 GHz grade | 1.47456 GHz grade | Source |
@@ -104,7 +115,7 @@ Figures marked (estimate) rest on the SRAMs' typical-only view.
 | spare cells | about 70 groups, every cell within about 15 um of one | 78 groups, 1,170 cells, all complete; worst 14.05 um | the same layout | `scripts/check_floorplan.py` |
 | outline, pins, pin order | those of release 1.0 | abstract LEF equal to release 2.0's byte for byte | the same layout | `make abstract_compare` |
 | signal layers | M1 to M7 | M2 to M7 | the same layout | sign-off, routing |
-| DRC, LVS | no marker beyond a stock block's | none in the default draw of 65 of 325 windows | the same GDS | sign-off, drc and lvs; `scripts/drc_windows.py` |
+| DRC, LVS | no marker beyond a stock block's | none; nine draws covered 189 of 325 windows | the same GDS | sign-off, drc and lvs; `scripts/drc_windows.py` |
 | cells | planned 31,000 (first estimate 50,000), ceiling 62,000 | 33,391 synthesized, 39,687 placed with 1,170 spares | the same netlist | sign-off, size |
 | power at TT over the workload | none set | 71.8 mW, 62.7 mW of it in the SRAMs (estimate) | 85.9 mW, 75.0 mW of it in the SRAMs (estimate) | sign-off, power |
 | mapper paths | reported at hand-off | setup +246.9 ps at SS, hold +28.2 ps at FF; longest path 161.6 um | setup +111.2 ps at SS, hold +28.2 ps at FF; longest path 161.6 um | `make handoff`, `doc/integration.rst` |
