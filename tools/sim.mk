@@ -35,6 +35,14 @@ scan_shift: $(FLOW_DIR)/$(SCAN_STAGE)/$(TOP).odb $(CELL_MODELS)
 	$(call sim_check,scan_shift_tb,$(SCAN_DIR)/sim.log,$(SIM_GATE_FLAGS) --timescale 1ns/1ps \
 	  $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chains.tsv,^scan_shift: .* 0 failing$$)
 
+# scan view against a netlist: $(1) folder of the bench that tests/scan/scan_view_bench.py wrote, $(2) netlist
+SCAN_VIEW_PASS := ^scan_view: .* 0 mismatches, 0 of [0-9]* scan_out bits mismatched, 0 netlist differences$$
+
+define scan_view_sim
+$(call sim_check,scan_view_tb,$(1)/sim.log,$(SIM_GATE_FLAGS) --timescale 1ns/1ps \
+  $(CELL_MODELS) $(MACRO_MODELS) $(2) $(1)/scan_view_tb.sv,$(SCAN_VIEW_PASS))
+endef
+
 # four-state reset check of the rtl and of the synthesized netlist
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
@@ -49,16 +57,18 @@ xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
 	  $(CELL_MODELS) $(MACRO_MODELS) rtl/dpd_dac_order_pkg.sv $(XCHECK_NETLIST) $(XCHECK_BENCH),$(XCHECK_PASS)))
 
 # sram enables under the sign-off bench's stimulus, checked at the macro pins of the rtl and of the routed netlist
-# The check is built with verilate, as sign-off builds the same testbench.
+# The check is built with verilate, as sign-off builds the same testbench, and runs every run of the bench
+# with the plusargs that design.json gives it.
 ENABLES_DIR := $(CHECKS_DIR)/enables
 ENABLES_RTL := $(RTL_FILES)
 ENABLES_NETLIST := $(ROUTED_DIR)/$(TOP).v
 ENABLES_SOURCES := tb/peterhead_dpd_tb_pkg.sv tb/peterhead_dpd_tb.sv tests/enables/enable_check_pkg.sv tests/enables/sram_enable_check.sv
-ENABLES_RUNS := workload lookup_edges tables capture.3 capture.2054 capture_errors collisions
+ENABLES_RUNS := $(shell python3 -c 'import json; print(" ".join(a.split()[0].split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 ENABLES_LEVELS := rtl $(if $(ENABLES_NETLIST),netlist)
-ENABLES_PASS := ^enables: 10 of 10 SRAMs .*, 0 errors$$
+ENABLES_PASS := ^enables: 10 of 10 SRAMs compared over [1-9][0-9]* cycles, 0 errors$$
+ENABLES_CAUGHT := ^enables: 10 of 10 SRAMs compared over [1-9][0-9]* cycles, [1-9][0-9]* errors$$
 
-.PHONY: enables
+.PHONY: enables enables_fault
 
 enables: $(foreach level,$(ENABLES_LEVELS),$(foreach run,$(ENABLES_RUNS),$(ENABLES_DIR)/$(level)/$(run).log))
 
@@ -70,10 +80,18 @@ $(SIM) verilate --binary --timing --timescale 1ps/1ps -Wno-fatal --x-initial uni
   > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
-# one run: $(1) bench binary, $(2) log, $(3) run name, test.D giving +test=test +delays=D
+# one run: $(1) bench binary, $(2) log, $(3) run name
+# The plusargs of the run are read from design.json, so that they cannot drift from the sign-off runs.
+define enables_sim
+args=$$(python3 -c 'import json, sys; print([a for a in json.load(open("design.json"))["bench"]["plusargs"] \
+  if a.split()[0] == "+test=" + sys.argv[1]][0])' $(3)) || { echo "enables: no run $(3) in design.json"; exit 1; }; \
+  start=$$(date +%s); \
+  $(1) +verilator+seed+1 +verilator+rand+reset+2 +corr_width=$(CORR_WIDTH) $$args > $(2) 2>&1; status=$$?; \
+  echo "enables: run $(3) took $$(( $$(date +%s) - start )) s, exit status $$status" >> $(2)
+endef
+
 define enables_run
-$(1) +verilator+seed+1 +verilator+rand+reset+2 +corr_width=$(CORR_WIDTH) \
-  +test=$(basename $(3)) $(if $(suffix $(3)),+delays=$(patsubst .%,%,$(suffix $(3)))) > $(2) 2>&1; status=$$?; cat $(2); \
+$(call enables_sim,$(1),$(2),$(3)); cat $(2); \
   if [ $$status -ne 0 ]; then exit $$status; fi; \
   grep -q '^BENCH PASS$$' $(2) || { echo "$(2): the bench did not pass"; exit 1; }; \
   grep -q '$(ENABLES_PASS)' $(2) || { echo "$(2): no enables result with 0 errors"; exit 1; }
@@ -88,10 +106,33 @@ $(ENABLES_DIR)/netlist/bench: $(CELL_MODELS) FORCE
 	$(call enables_build,$(@D),$(CELL_MODELS) $(MACRO_MODELS) $(ENABLES_NETLIST))
 
 $(ENABLES_DIR)/rtl/%.log: $(ENABLES_DIR)/rtl/bench FORCE
-	$(call enables_run,$<,$@,$*)
+	@$(call enables_run,$<,$@,$*)
 
 $(ENABLES_DIR)/netlist/%.log: $(ENABLES_DIR)/netlist/bench FORCE
-	$(call enables_run,$<,$@,$*)
+	@$(call enables_run,$<,$@,$*)
+
+# each fault patch on a copy of the rtl must make the check count errors in the run named for it
+# A run that crashes or ends without the check's result line fails this target too.
+ENABLES_FAULT_DIR := $(CHECKS_DIR)/enables_fault
+ENABLES_FAULTS := lane1_enable_held write_after_error cut_read_dropped
+ENABLES_FAULT_RUN_lane1_enable_held := workload
+ENABLES_FAULT_RUN_write_after_error := capture_errors
+ENABLES_FAULT_RUN_cut_read_dropped := reset_core
+
+enables_fault: $(foreach fault,$(ENABLES_FAULTS),$(ENABLES_FAULT_DIR)/$(fault).caught)
+
+$(ENABLES_FAULT_DIR)/%.caught: tests/enables/%.patch FORCE
+	@rm -f $@
+	rm -rf $(ENABLES_FAULT_DIR)/$*
+	mkdir -p $(ENABLES_FAULT_DIR)/$*
+	cp -R rtl design.json $(ENABLES_FAULT_DIR)/$*
+	patch --batch --forward -p1 -d $(ENABLES_FAULT_DIR)/$* < $<
+	$(call enables_build,$(ENABLES_FAULT_DIR)/$*/bench,$(addprefix $(ENABLES_FAULT_DIR)/$*/,$(RTL_FILES)) $(ICG_MODEL) $(MACRO_MODELS))
+	@$(call enables_sim,$(ENABLES_FAULT_DIR)/$*/bench/bench,$(@:.caught=.log),$(ENABLES_FAULT_RUN_$*)); \
+	  grep -m 1 '^ENABLES ERROR' $(@:.caught=.log); grep '^enables: \|^BENCH' $(@:.caught=.log); \
+	  grep -q '$(ENABLES_CAUGHT)' $(@:.caught=.log) || { echo "enables_fault: the check counted no error with $<"; exit 1; }
+	@echo "enables_fault: $< caught"
+	@touch $@
 
 # cycle counts at the ports against release 2.1
 # The bench's trace of the rtl, and of PORT_COUNTS_NETLIST if set, must equal the trace that
