@@ -396,6 +396,15 @@ correction. A table access is allowed only while the channel is muted (see
 The SRAM contents are undefined after power-up and are not changed by either
 reset.
 
+A table write cut by a reset is done in full or not at all. ``rst_n`` ends it
+with SLVERR and ``aresetn`` with no response, so neither response tells the
+outcome. A read of the same word after the reset tells it: the read returns
+the new word when the write did both its read and its write in the core, and
+the old word when it did only its read or nothing. Which of the three occurs
+depends on the ``clk`` edge at which the reset reaches the core, counted from
+the address handshake (see *Memory enables* in the specification). A table
+read cut by a reset changes nothing.
+
 Capture memories
 ~~~~~~~~~~~~~~~~
 
@@ -469,7 +478,8 @@ Outcomes of concurrent requests
    * - ``DELAY`` written while a capture runs
      - the running capture keeps the delay copied at arming
    * - ``rst_n`` alone while a transfer waits for the core
-     - SLVERR; a table write is either done in full or not at all
+     - SLVERR; a table write is either done in full or not at all, and a read
+       of its word after the reset tells which (section Tables)
    * - ``rst_n`` alone while no transfer waits for the core
      - transfers to ``ID``, ``DELAY``, ``STATUS``, ``SATURATION`` and reserved
        words in progress complete normally, a read returning the register's
@@ -477,7 +487,13 @@ Outcomes of concurrent requests
        transfer is accepted until the core is out of reset
    * - ``aresetn`` alone during any transfer
      - the slave is cleared and gives no response; a table write that has
-       reached the core is either done in full or not at all
+       reached the core is either done in full or not at all, and a read of
+       its word after the reset tells which (section Tables)
+   * - ``aresetn`` alone during a ``CONTROL`` write with ``ARM`` set, while
+       capture is idle
+     - no response; the capture starts if the core took the write before the
+       reset reached it, and ``STATUS`` then shows ``ARMED`` (specification,
+       section Memory enables)
    * - ``mute`` rising during a capture window
      - the capture ends with ``ERROR``
    * - ``rst_n`` during a capture or correlation

@@ -636,36 +636,120 @@ Memory enables
 An SRAM's chip enable (``ce_in``) is high only in a cycle in which the SRAM is
 read or written, and low in every other cycle. The SRAMs take most of the
 block's power in the workload, and an enabled cycle draws their access energy
-whether or not the data is used, so the enables are part of the power budget. Cycles are counted as for the datapath, with stage 2 of a word being
-the cycle after the input register takes it.
+whether or not the data is used, so the enables are part of the power budget.
+
+Edges are rising edges of ``clk``, and an SRAM enabled at an edge is read or
+written at that edge. A word that the input register takes at edge *n* is in
+stage 2 until edge *n* + 2. A transfer whose address handshake falls at the
+``aclk`` edge *h* is taken by the core at edge *h* + 3. In a capture, index
+word 0 is taken at edge *s*, and ``CORRELATING`` is set at edge *F*, which is
+*s* + 258 + *q* when *r* is 0 and one edge later when it is not.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - Enabled in a cycle in which
+     - Access
+     - Enabled at
+   * - every table SRAM
+     - lookup of an unmuted word taken at edge *n*
+     - *n* + 2, read
    * - table SRAM of phase *p*
-     - the word in stage 2 is not muted (the lookup reads its entry), or the
-       word in stage 2 is muted and a table access to table *p* reads or
-       writes its word
+     - table read or write of table *p*
+     - *h* + 4 for the read, and *h* + 6 for the write of a table write
+   * - index or residual memory
+     - firmware read, while capture is idle at edge *h* + 3
+     - *h* + 4, read
    * - index memory
-     - capture writes an index word (the 256 words of the index window), the
-       correlators read a word, or capture is idle and firmware reads the
-       index memory
+     - index word *w* (0 to 255)
+     - *s* + 3 + *w*, written
    * - residual memory
-     - capture writes a residual word (the 256 words of the residual window),
-       the correlators read a word, or capture is idle and firmware reads the
-       residual memory
+     - residual word *w* (0 to 255)
+     - *s* + 3 + *q* + *w*, written
+   * - index and residual memory
+     - correlator read of word *k* (0 to 255)
+     - *F* + 1 + *k* × 8 / ``CORR_WIDTH``, read
 
-Hence every SRAM is idle in the guard period while no table or memory access
-is in flight, the table SRAMs are idle in every muted cycle without a table
-access, and the capture memories are idle while capture is idle, while it is
-armed and waiting for the index window, and in the words of a capture that lie
-outside their own window. A snapshot enables each capture memory in exactly
-256 write cycles and 256 / (8 / ``CORR_WIDTH``) read cycles. A table access
-enables only its own table, in one cycle for a read and two for a write
-(its read and its write). A cycle in which an access loses the port enables
-nothing.
+No SRAM is enabled at any other edge. A step of a table access needs the port,
+so it is done only when the word in stage 2 is muted at its edge. A step that
+finds the word unmuted is not done, the access ends with SLVERR, and the table
+is enabled at that edge for the lookup alone. A table access thus enables only
+its own table, once for a read and twice for a write. The table SRAMs are idle
+in every muted cycle without a table access, and the capture memories are idle
+while capture is idle or armed, in the words of a capture that lie outside
+their own window and between correlator reads. A snapshot enables each capture
+memory for exactly 256 writes and, at every width, 256 reads, one every
+8 / ``CORR_WIDTH`` cycles.
+
+At a reset
+~~~~~~~~~~
+
+The first edge at which a reset is active in the core is the first edge after
+``rst_n`` falls, because ``rst_n`` asserts the core reset asynchronously. For
+``aresetn`` it is the second edge after the first edge that samples
+``aresetn`` low, because ``aresetn`` reaches the core through two flops. That
+edge still carries the enables decided before it: the lookup of the word in
+stage 2, a capture write, a correlator read, and a step of a table access or
+firmware read that falls due at it. After that edge ``rst_n`` enables nothing
+until the first word taken after its release reaches stage 2, or a new
+transfer or capture starts. ``aresetn`` alone stops the steps of core accesses
+only, and the lookup, the capture and the correlation go on.
+
+A step of a transfer is done only if no reset has been active in the core at
+any edge from its handshake *h* to the edge before the step. With *f* the
+first edge at which a reset is active in the core, a table access cut by a
+reset enables its table as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *f*
+     - Table enabled for
+     - Word read back afterwards
+   * - *h* + 3 or earlier
+     - nothing
+     - the old word
+   * - *h* + 4 or *h* + 5
+     - its read
+     - the old word
+   * - *h* + 6 or later
+     - its read and, for a write, its write
+     - the new word, for a write
+
+``rst_n`` ends such a transfer with SLVERR and ``aresetn`` clears the slave
+before the core has stopped, so the transfer gets no response, and only the
+word read back tells which outcome occurred. A firmware read of a capture
+memory follows the same rule with its one step at *h* + 4. So does an arm: an
+``ARM`` that the core has taken at *h* + 3 while capture is idle sets
+``ARMED`` at *h* + 4 unless ``rst_n`` is active at that edge, so a write cut by
+``aresetn`` alone can start a capture without a response.
+
+Before the first reset after power-up the enables follow the start state of
+the registers. The rules above hold from the edge after the first edge at
+which ``rst_n`` is active in the core.
+
+At the end of a failed capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Word *E* (see Clipping flag) is checked in the cycle before edge
+*s* + 3 + *E*, the edge that would write index word *E* and residual word
+*E* − *q*, and a failed check sets ``ERROR`` at that edge. The edge that sets
+``ERROR`` still writes, and no SRAM is written after it. A failed capture
+therefore writes index words 0 to *E* and residual words 0 to *E* − *q*, each
+at its own edge, with no residual word when *E* is less than *q* and at most
+256 words in either memory. When word *E* lies in the index or the residual
+window, the last write falls at the edge that sets ``ERROR``. A word outside
+both windows is checked for ``mute`` alone: word *q* + 256 when *r* is not 0,
+and words 256 to *q* − 1 when *q* is more than 256. If such a word fails, the
+last write is that of the last word of the window that opened last, one or
+more edges before ``ERROR``. A failed capture makes no correlator read.
+
+Word *E* is written although its check failed, and it does not count for
+``CLIPPED``. Firmware that reads the index memory after an ``ERROR`` finds the
+word whose check failed at index word *E*, when *E* is less than 256. With a delay of 19 (*q* = 2,
+*r* = 3) and ``mute`` high from input word 100, *E* is 100: index words 0 to
+100 (101 writes) and residual words 0 to 98 (99 writes) are written, the last
+of them at the edge that sets ``ERROR``.
 
 Floorplan
 ---------
