@@ -261,13 +261,93 @@ bound is the only difference between the scan shift constraint files of the
 two grades. A reset must be held for the minimum length of the specification
 (section Resets) while both clocks run.
 
+Scan test protocol
+~~~~~~~~~~~~~~~~~~
+
+The block has full scan through 16 chains, each within one clock. The scan
+view ``build/handoff/peterhead_dpd_scan.def`` gives them to test generation as
+the ``SCANCHAINS`` section of a DEF 5.8 file. Chain ``chain_i`` starts at the
+port ``scan_in[i]``, stops at ``scan_out[i]`` and lists its flops in shift
+order from ``scan_in``, each with its scan input ``SI`` and scan output
+``QN``. The 156 spare flops stand where stitching placed them. Instance names
+are spelled as in the ``COMPONENTS`` section of the routed DEF. DEF has no
+field for a clock, so the partition of a chain names its clock and edge
+(``clk_rising``, ``aclk_rising``), and the chains of one partition shift on
+the same edge. The view is traced in the routed database from each
+``scan_in`` port through the buffers and inverters of the wire to the one
+scan input that it reaches, and on from each flop's ``QN`` to the next, up to
+the ``scan_out`` gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``aclk``
+     - 113
+     - inverted
+   * - 1 to 7 and 9 to 14
+     - ``clk``
+     - 451
+     - inverted
+   * - 8 and 15
+     - ``clk``
+     - 452
+     - true
+
 ``scan_en`` must be low in functional operation, which the functional
-constraints assume by case analysis. In scan shift it is high, both clocks run
-at 200 MHz with their rising edges together, and every clock gate is open.
-Each of the 16 chains runs from ``scan_in[i]`` to ``scan_out[i]`` within one
-clock. Note that the scan flops have an inverting output, so a chain inverts
-its data between flops. Each ``scan_out`` is gated by ``scan_en`` and stays low in
-functional operation.
+constraints assume by case analysis. For shift it is held high, which selects
+``SI`` in every scan flop and opens every clock gate. Both clocks then run at
+200 MHz with their rising edges together, as the scan shift constraints time
+them, so in shift ``aclk`` is not ``clk`` divided by two but runs at the same
+rate. Every flop shifts on the rising edge of its clock. The shift budgets of
+the scan ports are given in section Port budgets. ``rst_n`` and ``aresetn``
+are held high for the whole test.
+
+The kit's scan flop (``SDFH``) has only an inverting output, so the data
+invert from flop to flop. A bit that ``scan_in`` presents at a rising edge is
+stored by the first flop (position 0) and reaches position *p* after *p* more
+edges, inverted when *p* is odd. In a chain of *L* flops it appears at
+``scan_out`` after *L* − 1 more edges, inverted when *L* is odd, as the last
+column of the table gives. The layout's repair steps put 62 inverters on 29
+of the chains' wires, 8 of them behind a ``scan_in`` port buffer and 21
+between flops (12 on chain 0). Every such wire holds an even number of them,
+so none changes the polarity. The trace counts the inverters on every wire
+and reports a wire with an odd count, of which the hand-off run found none.
+
+Each ``scan_out[i]`` is the last flop's ``QN`` through an AND gate with
+``scan_en`` and buffers. It stays low while ``scan_en`` is low, in
+functional operation and in capture cycles, so the first bit of an unload can
+be strobed only once ``scan_en`` is high again.
+
+The flops below stay out of the chains. They are the only ones: the routed
+netlist holds 6,884 flops, and the other 6,880 are every scan flop of the
+block, each in one chain of the view. With both resets held high, each
+synchronizer holds its released state from the second rising edge of its
+clock on, so test generation can take its output as a constant. The ten SRAMs
+and the ten clock gates hold no scan state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Cell
+     - Reason
+   * - ``u_core_reset_sync.first_stage`` and ``second_stage``, ``rst_n``
+       into ``clk``
+     - ``DFFASRHQNx1``
+     - asynchronous reset, and no scan flop of the kit has one
+       (specification, section Scan)
+   * - ``u_control_reset_sync.first_stage`` and ``second_stage``,
+       ``aresetn`` into ``aclk``
+     - ``DFFASRHQNx1``
+     - the same
+
+The synchronizers that carry each reset into the other clock have no
+asynchronous reset and are in the chains like any other register.
 
 Pins and DAC order
 ------------------
@@ -576,6 +656,9 @@ in ``build/handoff/grade_1228/``, with the same names.
        with the port delays as numbers against the clock ports
    * - ``grade_1228/func_SS.sdc`` to ``grade_1228/shift_FF.sdc``
      - the same at 813.8 ps
+   * - ``peterhead_dpd_scan.def``
+     - scan chains for test generation, as ``SCANCHAINS`` of DEF 5.8
+       (section Scan test protocol)
    * - ``summary_1474.txt``, ``summary_1228.txt``
      - the hand-off figures of each grade: insertion delays, port slacks,
        paths between the clocks, mapper paths, clock tree and checks
@@ -668,6 +751,13 @@ The read-back gave these results in the hand-off run:
      - OpenSTA at SS, each mode
      - the same, with a worst setup slack of 147.7 ps in functional mode and
        715.2 ps in shift mode, and hold slack of 26.0 ps in both
+   * - scan view
+     - OpenROAD's DEF reader with the routed DEF, and the simulator on the
+       routed netlist
+     - 16 chains (15 in ``clk_rising``, 1 in ``aclk_rising``) with 6,880
+       flops, every flop and pin found in the routed DEF and every scan flop
+       of the layout in one chain. 89,440 flop reads and 94,384 ``scan_out``
+       bits without a mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -710,6 +800,52 @@ north pin off its edge and every obstruction short of the top). The timing
 view check failed on a Liberty view with its arcs moved to ``aclk`` (no arc
 from ``clk`` to ``dac_cell``), and the netlist check on a SPEF without one net
 (a driver with loads and no extracted wire).
+
+The scan view is checked against the routed netlist in the simulator, with
+the kit's cell models, ``scan_en`` and both resets high and both clocks at
+200 MHz. Every scan flop inverts, so a single pattern cannot prove the order,
+because two neighbours hold the same value whenever the bits shifted into
+them differ. Each flop is therefore given its own code, chain × 512 +
+position, which takes 13 bits for 16 chains, and 13 loads are shifted in. Load
+*k* carries bit *k* of every code, inverted at odd positions so that each
+flop stores it true. Every load takes 452 edges, with zeros in front of the
+shorter chains, and a last run of zeros shifts the final load out. After each
+load every flop of the view is read at its ``QN`` pin. Over the whole run
+each ``scan_out`` is compared with the bit shifted in *L* − 1 edges before,
+which checks the length of each chain, and the flops of the view are compared
+with those of the netlist. ``tests/scan/scan_view_bench.py`` writes the
+testbench from the view. ``make scan_view_fault`` makes four faulty copies of
+the view and requires the check to fail on each with mismatches. Each copy
+failed, and the testbench named every misplaced flop by the code that it
+held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Result
+   * - ``adjacent``
+     - chain 5, positions 225 and 226 swapped
+     - 2 flops holding each other's code, 4 mismatches
+   * - ``two_apart``
+     - chain 9, positions 225 and 227 swapped
+     - 2 flops holding each other's code, 2 mismatches
+   * - ``missing``
+     - chain 12, position 225 left out
+     - 225 flops holding the code of the next position, 454 mismatches,
+       927 ``scan_out`` bits wrong, and the flop reported as a scan flop in
+       no chain
+   * - ``exchanged``
+     - chains 3 and 11, position 225 exchanged
+     - 2 flops holding each other's code, 2 mismatches
+
+The trace stops with an error on a wire that reaches no scan input or two,
+on a chain that ends on another chain's ``scan_out``, on a chain that mixes
+clocks and on a scan flop that no chain reaches, as it did on copies of the
+routed database edited for each case. The DEF reader of the read-back stops
+on a flop or pin that the routed DEF lacks, as it did on a copy with
+``scan_out[33]`` as a stop pin.
 
 The GDS is not read back here, because sign-off reads the same file.
 

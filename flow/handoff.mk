@@ -252,6 +252,55 @@ endef
 
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call mapper_grade,$(grade))))
 
+# scan chains, traced in the routed database from each scan_in port
+SCAN_VIEW := $(HANDOFF_DIR)/$(TOP)_scan.def
+SCAN_VIEW_DIR := $(CHECKS_DIR)/scan_view
+SCAN_VIEW_NETLIST := $(HANDOFF_DIR)/$(TOP).v
+SCAN_VIEW_SCRIPTS := tests/scan/scan_view.py tests/scan/scan_view_bench.py tests/scan/scan_view_tb.sv
+HANDOFF_VIEWS += $(SCAN_VIEW)
+
+.PHONY: scan_view_fault
+
+$(HANDOFF_STAMPS)/scan_view.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DEF) flow/scan_view.tcl,$(LAYOUT_SETTINGS) $(HANDOFF_LIBS_SS))
+
+$(SCAN_VIEW): $(HANDOFF_STAMPS)/scan_view.sha256
+	HANDOFF_DB=$(ROUTE_DB) HANDOFF_LIBS="$(HANDOFF_LIBS_SS)" HANDOFF_OUT=$@.new \
+	  $(PNR) -log $(HANDOFF_DIR)/scan_view.log flow/scan_view.tcl > $(HANDOFF_DIR)/scan_view_stdout.txt 2>&1 \
+	  || { tail -n 20 $(HANDOFF_DIR)/scan_view_stdout.txt; exit 1; }
+	@sed -n '/^chain /,$$p' $(HANDOFF_DIR)/scan_view_stdout.txt
+	mv $@.new $@
+
+# the view against the routed netlist, one load for each bit of the flops' codes
+$(SCAN_VIEW_DIR)/check.txt: $(SCAN_VIEW) $(SCAN_VIEW_NETLIST) $(CELL_MODELS) $(SCAN_VIEW_SCRIPTS)
+	@rm -f $@
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/scan/scan_view_bench.py --def $(ROUTE_DEF) $(SCAN_VIEW) $(SCAN_VIEW_NETLIST) \
+	  $(SCAN_VIEW_DIR)/bench
+	@$(call scan_view_sim,$(SCAN_VIEW_DIR)/bench,$(SCAN_VIEW_NETLIST))
+	@grep -h '^scan_view: .* flop reads, ' $(SCAN_VIEW_DIR)/bench/sim.log > $@.new
+	@mv $@.new $@
+
+# each faulty copy of the view must fail the check with mismatches, not with a crash
+SCAN_VIEW_FAULTS := adjacent two_apart missing exchanged
+SCAN_VIEW_FAULT_VIEWS := $(foreach fault,$(SCAN_VIEW_FAULTS),$(SCAN_VIEW_DIR)/fault/$(fault).def)
+
+scan_view_fault: $(foreach fault,$(SCAN_VIEW_FAULTS),$(SCAN_VIEW_DIR)/fault/$(fault).caught)
+
+$(SCAN_VIEW_FAULT_VIEWS) &: $(SCAN_VIEW) tests/scan/scan_view.py tests/scan/scan_view_faults.py
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/scan/scan_view_faults.py $(SCAN_VIEW) $(SCAN_VIEW_DIR)/fault
+
+$(SCAN_VIEW_DIR)/fault/%.caught: $(SCAN_VIEW_DIR)/fault/%.def $(SCAN_VIEW_NETLIST) $(CELL_MODELS) $(SCAN_VIEW_SCRIPTS) FORCE
+	@rm -f $@
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/scan/scan_view_bench.py --def $(ROUTE_DEF) $< $(SCAN_VIEW_NETLIST) $(@D)/$*
+	@( $(call scan_view_sim,$(@D)/$*,$(SCAN_VIEW_NETLIST)) ) > /dev/null 2>&1; status=$$?; \
+	  grep -m 4 '^scan_view: .*, chain [0-9]* position [0-9]* in the view' $(@D)/$*/sim.log; \
+	  grep '^scan_view: [0-9]* flops with\|^scan_view: .* flop reads, ' $(@D)/$*/sim.log; \
+	  if [ $$status -eq 0 ]; then echo "scan_view_fault: the check passed with $<"; exit 1; fi; \
+	  grep -q '^scan_view: .* flop reads, [1-9][0-9]* mismatches, ' $(@D)/$*/sim.log || \
+	  { echo "scan_view_fault: the check failed with $< but counted no mismatch"; exit 1; }
+	@echo "scan_view_fault: $< caught"
+	@touch $@
+
 # read-back of the views
 # The rtl is read with the clock gate and SRAM cells as black boxes from their Liberty views.
 READ_BACK_DIR := $(HANDOFF_DIR)/read_back
@@ -281,7 +330,8 @@ $(foreach grade,$(HANDOFF_GRADES),$(eval $(call read_back_netlist,$(grade))))
 
 $(HANDOFF_DIR)/read_back.txt: $(HANDOFF_VIEWS) $(RTL_FILES) scripts/check_abstract.tcl scripts/check_timing_view.tcl \
   $(foreach grade,$(HANDOFF_GRADES),$(GRADE_DIR_$(grade))/read_back/netlist.txt $(GRADE_DIR_$(grade))/chip_harness/check.txt \
-  $(GRADE_DIR_$(grade))/sdc_check/pass) $(HANDOFF_DIR)/abstract_compare.txt
+  $(GRADE_DIR_$(grade))/sdc_check/pass) $(HANDOFF_DIR)/abstract_compare.txt \
+  scripts/check_scan_view.tcl $(SCAN_VIEW_DIR)/check.txt
 	@rm -f $@
 	@mkdir -p $(READ_BACK_DIR)
 	yosys -q -p "read_liberty -lib $(RTL_CELL_LIBS); read_slang --top $(TOP) $(RTL_FILES); \
@@ -294,11 +344,16 @@ $(HANDOFF_DIR)/read_back.txt: $(HANDOFF_VIEWS) $(RTL_FILES) scripts/check_abstra
 	    sta -no_splash -exit scripts/check_timing_view.tcl > $(READ_BACK_DIR)/timing_$$corner.log 2>&1 \
 	    || { tail -n 20 $(READ_BACK_DIR)/timing_$$corner.log; exit 1; }; \
 	done
+	ROUTED_DEF=$(ROUTE_DEF) SCAN_VIEW=$(SCAN_VIEW) openroad -exit -no_splash scripts/check_scan_view.tcl \
+	  > $(READ_BACK_DIR)/scan_view.log 2>&1 || { tail -n 20 $(READ_BACK_DIR)/scan_view.log; exit 1; }
 	@grep -h -E "^(abstract|timing view)" $(READ_BACK_DIR)/*.log > $@.new
 	@test "$$(grep -c "^timing view" $@.new)" = 3 || { echo "read-back: a timing view check left no line"; exit 1; }
 	@grep -h "^abstract against" $(HANDOFF_DIR)/abstract_compare.txt >> $@.new
 	@cat $(foreach grade,$(HANDOFF_GRADES),$(GRADE_DIR_$(grade))/read_back/netlist.txt) >> $@.new
 	@grep -h "^chip harness" $(foreach grade,$(HANDOFF_GRADES),$(GRADE_DIR_$(grade))/chip_harness/check.txt) >> $@.new
+	@view=$$(grep -h '^scan view:' $(READ_BACK_DIR)/scan_view.log); check=$$(sed 's/^scan_view: //' $(SCAN_VIEW_DIR)/check.txt); \
+	  test -n "$$view" -a -n "$$check" || { echo "read-back: no scan view result"; exit 1; }; \
+	  echo "$$view; simulation of the routed netlist: $$check" >> $@.new
 	@for view in $(HANDOFF_VIEWS); do echo "view: $$view, $$(stat -c %s $$view) bytes, sha256 $$(sha256sum $$view | cut -c1-64)"; done >> $@.new
 	@mv $@.new $@
 	@cat $@
