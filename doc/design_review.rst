@@ -420,3 +420,90 @@ constraints, the specification or the rule for the release.
        later (``make port_counts_fault``), at the first ``DONE`` read and the
        first OKAY capture memory read. The port sequences are not claimed
        equal beyond its scenarios.
+
+
+Release 3.1
+-----------
+
+Release 3.1 is the silicon of release 3.0 with two additions to the hand-off:
+a scan chain view for chip-level test generation, and the rule for the SRAM
+enables completed at resets and at the end of a failed capture, with its own
+check. The RTL, the testbench and the layout are those of release 3.0. The
+plan for it was read against the requirements, the 3.0 specification, the
+testbench, the SRAM models, the own enable check and the scan stitching, and
+five faults were shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The first plan put the enable check into the sign-off testbench through
+       a ``bind`` or the SRAM models. The sign-off command's design check
+       refuses a testbench that reaches inside the design, as the release 1.0
+       run already showed, and SRAM models that call into the testbench's
+       package no longer build in the port cycle-count, scan shift and
+       four-state checks, which compile the models without the testbench.
+     - high
+     - The testbench keeps to the ports and stays as released. The enables
+       stay with the own check, which watches the macro pins through the
+       models. Control mutant 103 changes no port and stays listed, caught by
+       that check.
+     - ``make enables``; ``make enables_fault``, which fails the check on
+       mutant 103
+   * - V2
+     - The specification gave no enable rule at a reset. ``rst_n`` falling in
+       the cycle that registers a table write's write step still enables the
+       table at the first reset edge, and with ``aresetn`` alone the core can
+       do the read and drop the write with no response. A check that infers
+       the access from the response fails the correct RTL, so the own check
+       skipped six of the twelve runs and rested 16 edges after each reset.
+     - high
+     - The specification states that the first edge with a reset active in
+       the core still carries the enables decided before it, and that a cut
+       table access enables its table for nothing, for its read, or for its
+       read and its write, told apart by the word read back. The own check
+       runs all twelve runs from the first reset, with no rest.
+     - ``make enables`` over every run of the testbench; ``make
+       enables_fault``, which fails the check on a copy that drops the read
+       of a cut access
+   * - V3
+     - A capture that ends in ``ERROR`` was only "partly written". With a
+       delay of 19 and ``mute`` high from input word 100, the RTL writes index
+       word 100 at the edge that sets ``ERROR``, 101 writes in all, while the
+       clipping rule says that word E does not count. The own check bounded
+       the writes at 256, so a copy that keeps writing after the error
+       passed.
+     - medium
+     - The specification gives the words written by a failed capture and its
+       last write edge, and the own check holds the exact count and edge.
+     - ``make enables`` in the ``capture_errors`` and ``clipped`` runs; ``make
+       enables_fault``, which fails the check on a copy that writes after
+       ``ERROR``
+   * - V4
+     - Every scan flop inverts, so after a load flop *i* holds the shifted bit
+       XOR (*i* mod 2). An alternating pattern makes every flop of a chain
+       equal, a random one misses a given swap half the time, and one pattern
+       for all chains misses flops exchanged between chains at the same
+       place.
+     - medium
+     - The scan view is checked with enough loads to give every flop of every
+       chain its own code (chain × 512 + position, corrected for the
+       inversion), each flop read after each load.
+     - the scan view check in ``make handoff``; ``make scan_view_fault``,
+       which fails it on adjacent, two-apart and cross-chain swaps and on a
+       missing flop
+   * - V5
+     - The table of memory enables gave 256 / (8 / ``CORR_WIDTH``) read
+       cycles a capture memory, and the own check coded the same. The
+       correlators read all 256 words at every width, so at width 4 the rule
+       expects 128 against 256. It does not bite at the released width of 8.
+     - low
+     - "256 read cycles at every width, one every 8 / ``CORR_WIDTH``
+       cycles."
+     - ``make enables``; the specification, section Memory enables

@@ -3,8 +3,8 @@ Peterhead-DPD integration notes
 
 Peterhead-DPD is delivered as a hard block of 243.54 x 121.77 um on ASAP7,
 one instance for each transmit channel. It contains its ten SRAMs and its own
-clock trees, and it uses every metal layer over its area. Release 3.0 is one
-layout that is signed off at two speed grades, a core clock of 1.47456 GHz
+clock trees, and it uses every metal layer over its area. Releases 3.0 and
+3.1 are one layout, signed off at two speed grades, a core clock of 1.47456 GHz
 and one of 1.2288 GHz, with the same ports, function and outline at both. The
 ports, registers and rules of use are given in the interface document
 (*Peterhead-DPD interface*, sections Ports, Speed grades and Integration), and
@@ -18,9 +18,11 @@ SHA-256 ``44264fcb3c589cad565c938b634ae886a80836e307748b85b2563b51c91fceed``).
 They are the sign-off runs of both configurations with ``--record``
 (``peterhead_dpd_1474`` at 678.1 ps and ``peterhead_dpd`` at 813.8 ps), the
 hand-off run of ``make handoff`` on the same routed DEF, and the project's own
-clock report, hold path report and floorplan check of the same layout. Each
-table names its run. Figures of earlier releases are marked with their
-release.
+clock report, hold path report and floorplan check of the same layout.
+The scan view and its check come from the release 3.1 run of ``make
+signoff``, which rebuilt the same routed DEF and wrote every other view with
+the sums of release 3.0. Each table names its run. Figures of earlier
+releases are marked with their release.
 
 Clocks
 ------
@@ -316,7 +318,7 @@ column of the table gives. The layout's repair steps put 62 inverters on 29
 of the chains' wires, 8 of them behind a ``scan_in`` port buffer and 21
 between flops (12 on chain 0). Every such wire holds an even number of them,
 so none changes the polarity. The trace counts the inverters on every wire
-and reports a wire with an odd count, of which the hand-off run found none.
+and reports a wire with an odd count, of which the release 3.1 run found none.
 
 Each ``scan_out[i]`` is the last flop's ``QN`` through an AND gate with
 ``scan_en`` and buffers. It stays low while ``scan_en`` is low, in

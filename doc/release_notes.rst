@@ -1,6 +1,157 @@
 Peterhead-DPD release notes
 ===========================
 
+Release 3.1
+-----------
+
+Release 3.1 is the silicon of release 3.0 with two additions to the hand-off.
+The RTL, the testbench, the constraints and the layout scripts are those of
+release 3.0, ``ID`` still reads 0x50440210, and the routed DEF and GDS equal
+those of release 3.0 bit for bit. Release 3.1 is at commit ``549685d``.
+
+What changed
+~~~~~~~~~~~~
+
+* The scan chain view ``peterhead_dpd_scan.def`` is new. It gives the 16
+  chains as the ``SCANCHAINS`` section of DEF 5.8, traced in the routed
+  database from each ``scan_in`` port, for chip-level test generation. The
+  test protocol that it assumes is in the integration notes (section Scan
+  test protocol).
+* The specification's section Memory enables gives the edge of every SRAM
+  enable, the rule at the first edge at which a reset is active in the core,
+  the outcomes of a table access cut by a reset, the words and last write
+  edge of a failed capture, and 256 correlator reads at every width, one
+  every 8 / ``CORR_WIDTH`` cycles, in place of 256 / (8 / ``CORR_WIDTH``).
+  The interface document gives the outcome at the ports of a table write and
+  of an ``ARM`` cut by a reset.
+* The own check ``make enables`` runs all twelve runs of the testbench on the
+  RTL and on the routed netlist and compares every SRAM's enable with the
+  rule at every ``clk`` edge from the first reset on, each expected enable
+  derived from the ports.
+* ``make signoff`` ends with the fault runs of the enable, scan view and port
+  cycle-count checks.
+
+No disagreement between the RTL and the completed rule was found. The one
+case that the rule had left open, index word *E* of a failed capture, is
+written by the RTL at the edge that sets ``ERROR``, and the specification now
+states it as intended, because the snapshot is discarded and firmware
+finds the failing word at *E*.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--release`` was run from a clean checkout of
+``549685d`` with an empty build folder. It rebuilt the routed DEF (SHA-256
+``44264fcb3c589cad565c938b634ae886a80836e307748b85b2563b51c91fceed``) and the
+GDS (SHA-256 ``70548cd9c4245353b77b55eb927f5530ea2e70462fbcb2daaf0d4e3c30b61a2f``)
+of release 3.0 bit for bit. ``signoff run signoff/peterhead_dpd.toml
+--release`` and ``signoff run signoff/peterhead_dpd_1474.toml --release``
+each ended in **SIGNOFF PASS** with 29 checks (record 20 of 20 among them)
+and nothing pending. Every figure that the runs printed equals the 3.0 record
+in ``runs/signoff.csv`` to the digits printed.
+Every own check passed in the same run: scan shift through the 16 routed
+chains, the four-state reset run, the SRAM enable check over all twelve
+testbench runs on the RTL and the routed netlist, the cycle counts at the
+ports, the floorplan, spare, pin order, scan and Vt rules, the clock and hold
+path reports, and the hand-off with its read-back and the scan view check.
+The fault runs of the enable, scan view and cycle-count checks each saw
+their check fail on every faulty copy (run record *Release 3.1*).
+
+Views
+~~~~~
+
+The views are written into ``build/handoff/`` as in release 3.0. Every view
+of release 3.0 has the size and SHA-256 that it had there, and the scan
+view is new. Their sizes and SHA-256 sums from the release run are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Bytes
+     - SHA-256
+   * - ``peterhead_dpd.gds``
+     - layout, kit cells merged, SRAMs as empty cells
+     - 58,834,938
+     - ``70548cd9c4245353b77b55eb927f5530ea2e70462fbcb2daaf0d4e3c30b61a2f``
+   * - ``peterhead_dpd.lef``
+     - abstract, byte for byte that of release 2.0
+     - 114,028
+     - ``a032f0b548cfcb9b503745eee9b2751c4c675c32f3f2603075c1d05343b3e254``
+   * - ``peterhead_dpd.v``
+     - routed netlist without tap, decap and filler cells, spares included
+     - 8,562,682
+     - ``bd056c527597cf6f2e13413c6404134a23a4681af0627ff904525b24d7298225``
+   * - ``peterhead_dpd.spef``
+     - extracted parasitics
+     - 50,411,061
+     - ``751d15375bb7f873d9be1f8fb2ee1963b40304e6839c24bc9ec050141b279c3a``
+   * - ``peterhead_dpd_SS.lib``
+     - timing model, SS, both grades
+     - 1,998,993
+     - ``92c0dcd4d09d2ded3e242b051b8b73ce9cf8477c769a0c452f29b507e483ec65``
+   * - ``peterhead_dpd_TT.lib``
+     - timing model, TT, both grades
+     - 1,976,853
+     - ``df873cd59e6687ab229e4e7dfe7332e68737e1d32ecbe2e10867ee97da36f2e4``
+   * - ``peterhead_dpd_FF.lib``
+     - timing model, FF, both grades
+     - 2,015,120
+     - ``eb6830263d0794a6325de0a90b5df299bed7e6d595cbf8681057593831a5c2e2``
+   * - ``func_SS.sdc``
+     - functional constraints, SS, 678.1 ps
+     - 4,080
+     - ``f59a64fe2f60b2af9ebffd629e223511d5539395df7cc79675b5ca9be5a728a0``
+   * - ``func_TT.sdc``
+     - functional constraints, TT, 678.1 ps
+     - 4,074
+     - ``5923b99f14bf7befd151b00572534207bfed870b3912fe6d62082f67d66e6153``
+   * - ``func_FF.sdc``
+     - functional constraints, FF, 678.1 ps
+     - 4,087
+     - ``07a6a35cadcab449e1a3c2d088d33d22a74c83da102a07c0578ac2df41a4397b``
+   * - ``shift_SS.sdc``
+     - scan shift constraints, SS, 678.1 ps grade
+     - 4,129
+     - ``c90a1fdc23404fa926ba114d65b65320c4c30f1fbb4ecc8cd1363021e3521bae``
+   * - ``shift_TT.sdc``
+     - scan shift constraints, TT, 678.1 ps grade
+     - 4,121
+     - ``35ebc8c34b2de6a2b18a4b9b1598c890420d7cc15476d8d2993ee6908ed849b8``
+   * - ``shift_FF.sdc``
+     - scan shift constraints, FF, 678.1 ps grade
+     - 4,135
+     - ``63e5e627f305988dcd7172907d2ad7015c37b2302ca252f50f0400523dc2bc4a``
+   * - ``grade_1228/func_SS.sdc``
+     - functional constraints, SS, 813.8 ps
+     - 4,079
+     - ``0bc3791715e53637d1d3ce9e267e91121aab8cc002da3761a606931d8bb38ecb``
+   * - ``grade_1228/func_TT.sdc``
+     - functional constraints, TT, 813.8 ps
+     - 4,073
+     - ``1f9a92894364676f651399ee9fb68394597a54cb1bedaafa9833768fe96dde07``
+   * - ``grade_1228/func_FF.sdc``
+     - functional constraints, FF, 813.8 ps
+     - 4,086
+     - ``38f33a1fc3cb028dabd5f0ed0fa0f8fcaadad1e96d9745b5d4028f2d9013399e``
+   * - ``grade_1228/shift_SS.sdc``
+     - scan shift constraints, SS, 813.8 ps grade
+     - 4,129
+     - ``ac1116bd6a4f76b1363208d39ed1af3107aeeb1d282871be0bea0454102cc959``
+   * - ``grade_1228/shift_TT.sdc``
+     - scan shift constraints, TT, 813.8 ps grade
+     - 4,121
+     - ``e224dbeb494d21ebb8d176e77e406ca7625a7f5df5e8527daca1b6499c1effd5``
+   * - ``grade_1228/shift_FF.sdc``
+     - scan shift constraints, FF, 813.8 ps grade
+     - 4,135
+     - ``06e2a9bddfaf9913ac70e57533362ac36111e9891a3da4dce4f48ea0214bd787``
+   * - ``peterhead_dpd_scan.def``
+     - scan chains as ``SCANCHAINS`` of DEF 5.8, new in release 3.1
+     - 535,167
+     - ``10165b871fe0d7ed9777a70e18f7a53c59104e2d74a6e0d8ff39c058bd6a79f1``
+
 Release 3.0
 -----------
 

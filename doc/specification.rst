@@ -1064,7 +1064,7 @@ Releases
 
 The function and layout of each release are below, and the interface document
 gives the ``ID`` of each (section Identification). This document describes
-release 3.0. The ECOs of releases 1.1 and 2.1 are described in the
+releases 3.0 and 3.1, which share their RTL and layout. The ECOs of releases 1.1 and 2.1 are described in the
 specification at their release commits (``ff2c171`` and ``5ef4dd7``).
 
 .. list-table::
@@ -1089,3 +1089,7 @@ specification at their release commits (``ff2c171`` and ``5ef4dd7``).
      - that of 2.1, cycle for cycle at every port
      - new layout at 1.47456 GHz in the 1.0 outline, signed off at both
        speed grades
+   * - 3.1
+     - that of 3.0, with the rule for the SRAM enables completed (section
+       Memory enables)
+     - that of 3.0 bit for bit, with a scan chain view added to the hand-off

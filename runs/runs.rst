@@ -301,3 +301,14 @@ file named in the last column.
        windows)
      - 6,004.2
      - ``release_3_0.rst``
+   * - release 3.1, ``--release`` runs of both configurations from a clean
+       checkout, with the scan view and the completed enable check
+     - ``549685d``
+     - GDS equal to 3.0's, SIGNOFF PASS both, views
+     - +17.4 at 678.1 ps, +153.1 at 813.8 ps (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules (default draw)
+     - 6,004.2
+     - ``release_3_1.rst``

@@ -12,54 +12,68 @@ of 1.2288 GHz and one of 1.47456 GHz.
 
 ![placed layout](doc/layout.png)
 
-The picture shows the placed block of release 3.0 (243.54 x 121.77 um): the
-capture SRAMs in the west column, the eight table SRAMs in four facing pairs
-along the north edge with their lane channels, the correlator banks west and
-east of the mapper's register bank, and the DAC output registers along the
-south edge. The 78 groups of spare cells are drawn in green. The routed design
-is in `doc/layout_routed.png`.
+The picture shows the placed block of releases 3.0 and 3.1, which share one
+layout (243.54 x 121.77 um): the capture SRAMs in the west column, the eight
+table SRAMs in four facing pairs along the north edge with their lane
+channels, the correlator banks west and east of the mapper's register bank,
+and the DAC output registers along the south edge. The 78 groups of spare
+cells are drawn in green. The routed design is in `doc/layout_routed.png`.
 
 ## Releases
 
 | Release | Commit | Content |
 |---|---|---|
+| 3.1 | `549685d` | the silicon of 3.0 bit for bit, with a scan chain view for test generation and the SRAM enable rule completed and checked at resets and failed captures, `ID` 0x50440210 |
 | 3.0 | `c0e3648` | the 1.47456 GHz speed grade: release 2.1's function, one new layout in the 1.0 outline signed off at 1.2288 and 1.47456 GHz, `ID` 0x50440210 |
 | 2.1 | `5ef4dd7` | `CLIPPED` in `STATUS` bit 5 as a metal-only ECO on the routed 2.0 database, `ID` 0x50440210 |
 | 2.0 | `61de8c1` | saturation flags in the RTL, 78 spare-cell groups, new layout in the 1.0 outline, `ID` 0x50440200 |
 | 1.1 | `ff2c171` | `SATURATION` as an ECO on the routed 1.0 database, `ID` 0x50440110 |
 | 1.0 | `9d523b6` | first release, `ID` 0x50440100 |
 
-`make signoff` builds release 3.0 from the commit that is checked out. Release
+`make signoff` builds release 3.1 from the commit that is checked out. Release
+3.1 changes no RTL, testbench, constraint or layout script of release 3.0, so
+both build the same DEF and GDS. Release
 2.1's patches are folded into `rtl/`, `tb/` and `model/`, and its ECO stage has
 left main. Releases 2.1, 2.0, 1.1 and 1.0 build from `5ef4dd7`, `61de8c1`,
 `ff2c171` and `9d523b6`.
 
 ## Status
 
-**Release 3.0 is at commit `c0e3648` and is signed off at both grades.**
+**Release 3.1 is at commit `549685d` and is signed off at both grades.**
 `make signoff SIGNOFF_FLAGS=--release` was run from a clean checkout of that
-commit with an empty build folder. It built the layout from the RTL to the
-GDS at 678.1 ps, bit for bit that of `f1edc89`, and `signoff run
-signoff/peterhead_dpd.toml --release` and `signoff run
+commit with an empty build folder. It built the routed DEF and the GDS bit for
+bit those of release 3.0 (SHA-256 `44264fcb...` and `70548cd9...`), and
+`signoff run signoff/peterhead_dpd.toml --release` and `signoff run
 signoff/peterhead_dpd_1474.toml --release` each ended in SIGNOFF PASS (29
-checks, record among them) with nothing pending. Every own check passed
-in the same run, the hand-off at both grades among them, whose views have
-the sums that the release notes give. Each configuration compared its figures with those recorded by
-a `--record` run of its own on the same layout (`runs/release_3_0.rst`,
-`runs/release_3_0_signoff.txt`). `signoff/pending` is empty and therefore
-absent. The faster grade meets 678.1 ps after one batch of RTL changes, so no
-second or third attempt was needed.
+checks, record 20 of 20 among them) with nothing pending. Every own check
+passed in the same run, the new ones among them, and each fault run saw its
+check fail (`runs/release_3_1.rst`, `runs/release_3_1_signoff.txt`). The
+figures equal those of release 3.0, since nothing that feeds them changed.
+`signoff/pending` is empty and therefore absent.
 
-Closed in release 3.0: the fold of release 2.1 (the folded sources synthesize
-to 31,051 cells at 813.8 ps, as the 2.1 patched copy did), one set of
-constraints for both grades with `aclk` derived as twice the core period, the
-configuration of the faster grade with its locked limits, the first placement
-at 678.1 ps read by path class and its two failing classes fixed at their
-causes (`runs/first_placement_1474.rst`, `runs/attempt_1_1474.rst`), the port
-cycle-count check against release 2.1 (seen to fail on a copy whose snapshot
-ends one cycle later), every own check of release 2.0 on the 3.0 layout, the
-hand-off views and their checks at both grades, and the comparison of the
-abstract with release 2.0's (equal byte for byte).
+Closed in release 3.1:
+
+- The SRAM enable rule is complete (specification, section Memory enables):
+  the edge of every enable, the first edge at which a reset is active in the
+  core, the three outcomes of a table access cut by a reset and the word read
+  back that tells them apart, the words and last write edge of a failed
+  capture, and 256 correlator reads at every width. `make enables` derives
+  every expected enable from the ports at every `clk` edge of all twelve
+  bench runs from the first reset on, with no rest after a reset, on the RTL
+  and the routed netlist (400,843 cycles a level, 0 errors). `make
+  enables_fault` sees it fail on mutant 103, on writes after `ERROR` and on a
+  read dropped by a reset. No disagreement between the RTL and the rule was
+  found in the twelve runs. Word *E* of a failed capture is written at the
+  edge that sets `ERROR`, which the specification now states as intended.
+- The scan chain view `build/handoff/peterhead_dpd_scan.def` (`SCANCHAINS` of
+  DEF 5.8) is traced in the routed database and checked by simulation of the
+  routed netlist with 13 loads that give every flop its own code: 16 chains,
+  6,880 flops, 89,440 flop reads without a mismatch. `make scan_view_fault`
+  sees the check fail on an adjacent swap, a swap two apart, a missing flop
+  and flops exchanged between chains. The integration notes give the test
+  protocol (section Scan test protocol).
+- Every hand-off view of release 3.0 keeps its SHA-256. The scan view is the
+  only new one.
 
 Open points:
 
@@ -67,8 +81,21 @@ Open points:
   10%, and their power on the configurations' figures, so those figures are
   **estimates**.
 - Control mutant 103, which holds lane 1's table SRAM enable at 1, survives
-  the sign-off command's mutant check, as in 2.0. The own check `make enables`
-  catches it.
+  the sign-off command's mutant check, as in 2.0, because it changes no port
+  and the sign-off bench sees only the ports. The own check `make enables`
+  catches it (`make enables_fault`, 5,237 errors in the workload run).
+- Two cases of the enable rule are stated and coded in the check but no bench
+  run reaches them: an `ARM` cut by `aresetn` alone after the core has taken
+  it, which starts a capture with no response, and a failed `mute` check
+  between the windows when the delay exceeds 256 words.
+- The failed capture of the design review (delay 19, `mute` high from input
+  word 100) is not among the bench runs, so its figures (101 index and 99
+  residual writes) come from the rule. The check held the exact writes and
+  last edge of the 91 failed captures that the runs make (11 in
+  `capture_errors`, 80 in `clipped`). Widths 4 and 2 were run through the
+  check by hand on copies of the RTL (0 enable errors), not by make.
+- The scan view check has no time-out of its own inside the simulator; its
+  stimulus is bounded, and make fails on a run without the result line.
 - The faster grade's netlist has 284 um2 more standard cells than release
   2.1's (33,391 cells against 31,051), so utilization after the spare stage is
   49.62% in release 1.0's outline, against 48.61% in release 2.0. The floorplan
@@ -91,9 +118,10 @@ Open points:
 
 ## Targets and results
 
-Figures are those of release 3.0, from the release run of commit `c0e3648`
-and its own checks (`runs/release_3_0_signoff.txt`), which equal those of the
-`--record` runs on the same layout, unless the row says otherwise.
+Figures are those of release 3.1, from the release run of commit `549685d`
+and its own checks (`runs/release_3_1_signoff.txt`). They equal those of the
+release 3.0 run and of the `--record` runs on the same layout, unless the row
+says otherwise.
 Figures marked (estimate) rest on the SRAMs' typical-only view.
 
 | Target | Specification | 1.2288 GHz grade | 1.47456 GHz grade | Source |
@@ -120,6 +148,8 @@ Figures marked (estimate) rest on the SRAMs' typical-only view.
 | power at TT over the workload | none set | 71.8 mW, 62.7 mW of it in the SRAMs (estimate) | 85.9 mW, 75.0 mW of it in the SRAMs (estimate) | sign-off, power |
 | mapper paths | reported at hand-off | setup +246.9 ps at SS, hold +28.2 ps at FF; longest path 161.6 um | setup +111.2 ps at SS, hold +28.2 ps at FF; longest path 161.6 um | `make handoff`, `doc/integration.rst` |
 | hand-off SDC against the source | equal slacks | within 0.05 ps, both modes, SS, TT and FF | within 0.05 ps, both modes, SS, TT and FF | `make handoff` |
+| SRAM enables | the rule of the specification at every edge | 0 errors over 400,843 cycles of all twelve bench runs, RTL and routed netlist; fails on 3 of 3 faults | the same (one RTL) | `make enables`, `make enables_fault` |
+| scan chain view | every flop of the 16 chains in shift order | 16 chains, 6,880 flops, 89,440 reads over 13 loads, 0 mismatches; fails on 4 of 4 faulty copies | the same layout | `make handoff`, `make scan_view_fault` |
 | coverage; mutants | 90% of lines and branches; 85% of all, 70% of control | 100% lines, 98.7% branches; 30 of 30, 19 of 20 | the same | sign-off, coverage and mutants |
 
 ## Layout of the repository
@@ -134,7 +164,7 @@ Figures marked (estimate) rest on the SRAMs' typical-only view.
 | `flow/` | layout stages as Tcl scripts, the spare stage `flow/spares.tcl` among them, with their make includes |
 | `tools/` | everything that names the implementation tools: synthesis script, make include, equivalence job, simulator targets; see `tools/README.rst` |
 | `scripts/` | generators and the project's own checks |
-| `tests/` | test inputs the project writes (`tests/cases/`), the port cycle-count check (`tests/counts/`), scan shift, reset and SRAM enable checks, the chip-level harness |
+| `tests/` | test inputs the project writes (`tests/cases/`), the port cycle-count check (`tests/counts/`), scan shift and scan view checks, the reset check, the SRAM enable check with its fault patches, the chip-level harness |
 | `signoff/` | sign-off configurations of the two grades (`peterhead_dpd.toml` at 1.2288 GHz, `peterhead_dpd_1474.toml` at 1.47456 GHz) and their locked limits |
 | `runs/` | table of runs (`runs/runs.rst`) and a record of each run that decided something |
 
@@ -172,12 +202,15 @@ cycle-count check, the floorplan, spare, pin order, scan and Vt rules on the
 routed DEF, the clock skew and slew report and the hold path report at SS, TT
 and FF, and then `make handoff`. That writes the GDS, abstract LEF, Liberty at
 SS, TT and FF (one set serves both grades), netlist, SPEF and the SDC of each
-mode and corner into `build/handoff/`, with the SDCs of the 1.2288 GHz grade
-in `build/handoff/grade_1228/`, reads each view back, checks each grade's SDC
+mode and corner, and the scan chain view, into `build/handoff/`, with the SDCs of the 1.2288 GHz grade
+in `build/handoff/grade_1228/`, reads each view back, checks the scan view by
+simulation of the routed netlist, checks each grade's SDC
 against the source constraints, times the block from its abstract and models
 under a harness top at both grades, writes the mapper report and a summary of
 each grade, and compares the abstract with release 2.0's (`make
-abstract_compare`). `make signoff SIGNOFF_FLAGS=--release` holds both sign-off
+abstract_compare`). Last, `make enables_fault`, `make scan_view_fault` and
+`make port_counts_fault` must each see their check fail on every faulty copy.
+`make signoff SIGNOFF_FLAGS=--release` holds both sign-off
 runs to the release bars, which compare their figures with `runs/signoff.csv`.
 The sign-off command writes that record only in a run of its own (`signoff run
 signoff/peterhead_dpd.toml --record`, and the same for
@@ -188,8 +221,7 @@ sets 678.1, the grade the layout is built for; the sign-off configurations
 pass their own period. `make path_classes [CLASSES_STAGE=route]` reports the
 worst setup path of each path class after placement or on the routed layout.
 `make port_counts_golden` writes the golden trace of the port cycle-count check
-from the release 2.1 RTL, and `make port_counts_fault` shows the check failing
-on its two deliberate faults.
+from the release 2.1 RTL.
 
 `$PYTHON_EXE scripts/drc_windows.py DEF FOLDER...` places the windows that
 each drc run wrote on the die's grid and counts those that the runs cover
