@@ -124,12 +124,13 @@ build/flow/detail_place/$(TOP).v: $(FLOW_DIR)/detail_place/$(TOP).odb
 # through every chain of the routed netlist, the four-state reset run of the RTL and the routed
 # netlist, the SRAM enables of the RTL and the routed netlist, the cycle counts at the ports
 # against release 2.1, the floorplan, spare, scan and Vt rules on the routed DEF, the clock skew
-# and slew report and the hold path report at every corner, and the hand-off views with their
-# read-back, the scan view and its check, the chip-level trial, the mapper report and the
-# comparison of the abstract with release 2.0's. The last steps show the enable, scan view and
-# cycle-count checks failing on their faulty copies.
+# and slew report, the hold path report at every corner, setup through the SRAMs at SS with their
+# view scaled at both grades, and the hand-off views with their read-back, the scan view and its
+# check, the chip-level trial, the mapper report and the comparison of the abstract with release
+# 2.0's. The last steps show the enable, scan view, cycle-count and SRAM setup checks failing on
+# their faulty inputs.
 SIGNOFF_STEPS := gds signoff_run signoff_run_1474 scan_shift_routed xcheck_routed enables port_counts routed_rules \
-  clock_report hold_paths handoff enables_fault scan_view_fault port_counts_fault
+  clock_report hold_paths sram_setup handoff enables_fault scan_view_fault port_counts_fault sram_setup_fault
 
 .PHONY: signoff signoff_run signoff_run_1474 scan_shift_routed xcheck_routed routed_rules
 

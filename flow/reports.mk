@@ -43,3 +43,58 @@ path_classes: $(FLOW_DIR)/$(CLASSES_STAGE)/$(TOP).odb
 	  openroad -exit -no_splash -threads 4 scripts/path_classes.tcl > $(CLASSES_DIR)/path_classes.log 2>&1 \
 	  || { tail -n 20 $(CLASSES_DIR)/path_classes.log; exit 1; }
 	@cat $(CLASSES_DIR)/path_classes.txt
+
+# setup through the SRAMs at SS on the routed layout, with the SRAM view scaled as the kit's
+# cells scale (specification, SRAM views and hold), at both grades and in both modes
+# A report is kept only when its run has ended; a negative slack fails the run.
+SRAM_SETUP_DIR := $(FLOW_DIR)/sram_setup
+SRAM_SETUP_CASES := func_1228 func_1474 shift_1228 shift_1474
+SRAM_SETUP_THREADS := 4
+.PHONY: sram_setup sram_setup_fault
+sram_setup: $(foreach case,$(SRAM_SETUP_CASES),$(SRAM_SETUP_DIR)/$(case).txt)
+
+$(SRAM_SETUP_DIR)/inputs.sha256: $(ROUTED_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(HOLD_DEF) $(HOLD_SPEF) scripts/sram_setup.tcl $(SDC_FILES),$(LAYOUT_SETTINGS))
+
+# sram_setup_run,case,report,settings
+define sram_setup_run
+SRAM_SETUP_DEF=$(HOLD_DEF) SRAM_SETUP_SPEF=$(HOLD_SPEF) SRAM_SETUP_LIBS="$(LIB_FILES)" \
+  SRAM_SETUP_MODE=$(word 1,$(subst _, ,$(1))) SRAM_SETUP_GRADE=$(word 2,$(subst _, ,$(1))) \
+  CORE_PERIOD=$(GRADE_PERIOD_$(word 2,$(subst _, ,$(1)))) SRAM_SETUP_SDC=constraints/$(word 1,$(subst _, ,$(1))).sdc \
+  SRAM_SETUP_REPORT=$(2) $(3) \
+  openroad -exit -no_splash -threads $(SRAM_SETUP_THREADS) scripts/sram_setup.tcl
+endef
+
+$(SRAM_SETUP_DIR)/%.txt: $(SRAM_SETUP_DIR)/inputs.sha256
+	@echo "SRAM setup: $*"
+	@rm -f $@ $(SRAM_SETUP_DIR)/$*.failed
+	@$(call sram_setup_run,$*,$@.new,) > $(SRAM_SETUP_DIR)/$*.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ]; then mv $@.new $(SRAM_SETUP_DIR)/$*.failed; grep "^SRAM setup:" $(SRAM_SETUP_DIR)/$*.failed; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(SRAM_SETUP_DIR)/$*.log; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+	@grep "^SRAM setup:" $@ | sed "s/^/$*: /"
+
+# Each fault scales one part of the SRAM view beyond what the worst path of its class at the
+# 1.47456 GHz grade can meet: clock to output times 1.50 (327 ps) on the reads, setup times
+# 3.0 (150 ps) on the writes. The check must fail with a negative slack in that class.
+SRAM_SETUP_FAULTS := late_1p50 check_3p0
+SRAM_SETUP_FAULT_late_1p50 := SRAM_SETUP_LATE_SCALE=1.50
+SRAM_SETUP_FAULT_CLASS_late_1p50 := SRAM read
+SRAM_SETUP_FAULT_check_3p0 := SRAM_SETUP_CHECK_SCALE=3.0
+SRAM_SETUP_FAULT_CLASS_check_3p0 := SRAM write
+sram_setup_fault: $(foreach fault,$(SRAM_SETUP_FAULTS),$(SRAM_SETUP_DIR)/fault/$(fault).caught)
+
+$(SRAM_SETUP_DIR)/fault/%.caught: $(SRAM_SETUP_DIR)/inputs.sha256 FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call sram_setup_run,func_1474,$(@:.caught=.txt),$(SRAM_SETUP_FAULT_$*)) > $(@:.caught=.log) 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "sram_setup_fault: the check passed with $(SRAM_SETUP_FAULT_$*)"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then echo "sram_setup_fault: the check could not run with $(SRAM_SETUP_FAULT_$*)"; \
+	    tail -n 5 $(@:.caught=.log); exit 1; fi; \
+	  grep -q "^SRAM setup: $(SRAM_SETUP_FAULT_CLASS_$*) .* FAIL$$" $(@:.caught=.txt) \
+	    || { echo "sram_setup_fault: $(SRAM_SETUP_FAULT_$*) failed the check, but not in the $(SRAM_SETUP_FAULT_CLASS_$*) class"; exit 1; }
+	@grep "^SRAM setup:" $(@:.caught=.txt) | sed "s/^/$*: /"
+	@echo "sram_setup_fault: $(SRAM_SETUP_FAULT_$*) caught" > $@
+	@cat $@
