@@ -144,8 +144,10 @@ The slave handles one transfer at a time. It accepts a write when both
 ``s_axi_wready`` together for one cycle, and a read when ``s_axi_arvalid`` is
 high. When a write and a read are both presented to an idle slave in the same
 cycle, the write is accepted first and the read after the write's response has
-been taken. The response (``s_axi_bvalid`` or ``s_axi_rvalid``) is held until
-the master takes it. No new transfer is accepted until then.
+been taken. A write counts as presented once ``s_axi_awvalid`` and
+``s_axi_wvalid`` are both high. The response (``s_axi_bvalid`` or
+``s_axi_rvalid``) is held until the master takes it. No new transfer is
+accepted until then.
 
 Address bits 1 and 0 are ignored. ``s_axi_wstrb`` selects the bytes written in
 the control registers and in the tables. The response codes are OKAY (0) and
@@ -238,7 +240,9 @@ Registers
      - 1
      - ``CAPTURING``
      - 0
-     - index or residual window open
+     - capture in progress, from edge *s* + 2 until the edge that sets
+       ``CORRELATING`` or ``ERROR``, between the windows too (*s* as in
+       section Cycle counts)
    * - ``STATUS``
      - 2
      - ``CORRELATING``
@@ -268,17 +272,18 @@ Registers
        clears it
 
 Reserved bits read as zero. ``CONTROL`` with both bits set arms and clears in
-one write. A ``CONTROL`` write is carried out in the core before its response
-is given, so a ``STATUS`` read after an OKAY response to ``ARM`` shows
-``ARMED``, or ``CAPTURING`` or a later state if a window has already
-started. The ``STATUS`` and ``SATURATION`` reset values apply to a core
+one write. An ``ARM`` is carried out in the core by the edge at which its
+response is given, and a ``CLEAR`` one ``clk`` edge later, so a ``STATUS``
+read after an OKAY response to ``ARM`` shows ``ARMED``, or ``CAPTURING`` or a
+later state if a window has already started. The ``STATUS`` and ``SATURATION`` reset values apply to a core
 reset; ``aresetn`` alone leaves them as they are. ``DELAY`` is reset by
 ``aresetn``.
 
-A read of ``ID``, ``DELAY``, ``STATUS``, ``SATURATION`` or a reserved word is
-answered by the slave alone. Its ``s_axi_rvalid`` rises at the ``aclk`` edge
-after the address handshake, and the data is the register's value just
-before that edge. Every other access waits for the core.
+Table accesses, capture memory reads, result reads and writes of ``CONTROL``
+and ``SATURATION`` wait for the core. The slave answers every other access
+alone: its ``s_axi_rvalid`` or ``s_axi_bvalid`` rises at the ``aclk`` edge
+after the address handshake, and a read returns the register's value just
+before that edge.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -302,6 +307,8 @@ function of release 2.1, reads the same value as 2.1.
    * - 2.1
      - 0x50440210
    * - 3.0
+     - 0x50440210
+   * - 3.1
      - 0x50440210
 
 Saturation flags
@@ -416,6 +423,10 @@ layout, with lanes 2\ *u* and 2\ *u* + 1 in bits 15 to 0 and 31 to 16.
 Outcomes of concurrent requests
 -------------------------------
 
+In the table, edges are rising edges of ``clk``, *h* is the ``aclk`` edge of
+the address handshake and *f* is the first edge at which a reset is active in
+the core (specification, section Memory enables).
+
 .. list-table::
    :header-rows: 1
 
@@ -447,8 +458,9 @@ Outcomes of concurrent requests
    * - result read during correlation
      - OKAY, the value of one cycle within the access
    * - ``CLEAR`` during correlation
-     - the results are cleared and the rest of the snapshot accumulates from
-       zero
+     - the results are zeroed at edge *h* + 5, and the increments that reach
+       them after that edge accumulate from zero (specification, section
+       Correlators)
    * - a ``SATURATION`` clear and a saturation of the same lane at the same
        ``clk`` edge
      - the bit stays set
@@ -461,8 +473,9 @@ Outcomes of concurrent requests
    * - ``rst_n`` alone while a ``SATURATION`` write waits for the core
      - SLVERR, and the reset clears every bit
    * - ``aresetn`` alone during a ``SATURATION`` write
-     - no response; the clear is either done in full or not at all, and
-       saturating words go on setting flags
+     - no response; the clear is done in full if the core took the write
+       before the reset reached it (*f* of *h* + 4 or later), and not at all
+       when *f* is *h* + 3 or earlier; saturating words go on setting flags
    * - ``ARM`` accepted after a capture that ended with ``ERROR``, while
        words of its index window are still on their way to ``CLIPPED``
      - ``CLIPPED`` is cleared at the edge that sets ``ARMED`` and stays clear;
@@ -478,22 +491,26 @@ Outcomes of concurrent requests
    * - ``DELAY`` written while a capture runs
      - the running capture keeps the delay copied at arming
    * - ``rst_n`` alone while a transfer waits for the core
-     - SLVERR; a table write is either done in full or not at all, and a read
-       of its word after the reset tells which (section Tables)
+     - The response is SLVERR at the first ``aclk`` edge after *f*, and not
+       before *h* + 2, when *f* falls before the edge of its normal response,
+       and the normal response otherwise. A table write is either done in
+       full or not at all, and a read of its word after the reset tells which
+       (section Tables)
    * - ``rst_n`` alone while no transfer waits for the core
-     - transfers to ``ID``, ``DELAY``, ``STATUS``, ``SATURATION`` and reserved
-       words in progress complete normally, a read returning the register's
-       value just before the edge at which ``s_axi_rvalid`` rises; no new
-       transfer is accepted until the core is out of reset
+     - transfers that the slave answers alone complete normally, a read
+       returning the register's value just before the edge at which
+       ``s_axi_rvalid`` rises; no new transfer is accepted until the core is
+       out of reset
    * - ``aresetn`` alone during any transfer
      - the slave is cleared and gives no response; a table write that has
        reached the core is either done in full or not at all, and a read of
        its word after the reset tells which (section Tables)
-   * - ``aresetn`` alone during a ``CONTROL`` write with ``ARM`` set, while
-       capture is idle
-     - no response; the capture starts if the core took the write before the
-       reset reached it, and ``STATUS`` then shows ``ARMED`` (specification,
-       section Memory enables)
+   * - ``aresetn`` alone during a ``CONTROL`` write
+     - no response; the arm and the clear are done if the core took the write
+       before the reset reached it (*f* of *h* + 4 or later), and not at all
+       otherwise. An arm so done while capture is idle starts the capture, and
+       ``STATUS`` then shows ``ARMED`` (specification, section Memory
+       enables)
    * - ``mute`` rising during a capture window
      - the capture ends with ``ERROR``
    * - ``rst_n`` during a capture or correlation
@@ -515,10 +532,14 @@ line with the trace of the release 2.1 RTL
 (``tests/counts/release_2_1_trace.txt``). The figures are taken from that
 trace. They hold at ``CORR_WIDTH`` 8 with a delay *D* of 19 samples (*q* = 2,
 *r* = 3), at both phases of ``aclk``, with ``s_axi_rready`` and
-``s_axi_bready`` held high. Edges are rising edges of ``clk``, numbered in the
-trace from the release of both resets. When a status bit loads at edge *x*, a
-read whose ``s_axi_rvalid`` rises at edge *x* returns the old value and one
-whose ``s_axi_rvalid`` rises at edge *x* + 1 the new one (section Registers).
+``s_axi_bready`` held high. The check makes no table write that answers
+SLVERR, no ``CONTROL`` write without ``ARM`` and no access that the slave
+answers alone other than reads of ``STATUS`` and ``SATURATION`` and writes of
+``DELAY``, so the counts of those rows are not in the trace. Edges are rising
+edges of ``clk``, numbered in the trace from the release of both resets. When
+a status bit loads at edge *x*, a read whose ``s_axi_rvalid`` rises at edge
+*x* returns the old value and one whose ``s_axi_rvalid`` rises at edge *x* + 1
+the new one (section Registers).
 The check also holds the latency of 7 cycles and the first reads of
 ``SATURATION`` and ``CLIPPED`` given above.
 
@@ -529,14 +550,12 @@ The check also holds the latency of 7 cycles and the first reads of
      - Response
      - Edges from the address handshake to ``s_axi_rvalid`` or
        ``s_axi_bvalid``
-   * - read of ``STATUS`` or ``SATURATION``
+   * - access answered by the slave alone, such as a read of ``STATUS`` or
+       ``SATURATION`` or a write of ``DELAY``
      - OKAY
      - 2
-   * - write of ``DELAY``
-     - OKAY
-     - 2
-   * - write of ``CONTROL`` (arm, with or without clear)
-     - OKAY, or SLVERR when refused
+   * - write of ``CONTROL``
+     - OKAY, or SLVERR when an arm is refused
      - 4
    * - write of ``SATURATION``
      - OKAY
@@ -549,6 +568,12 @@ The check also holds the latency of 7 cycles and the first reads of
      - 6
    * - table write, muted
      - OKAY
+     - 8
+   * - table write that finds the port taken at its read step
+     - SLVERR
+     - 6
+   * - table write that finds the port taken at its write step
+     - SLVERR
      - 8
    * - capture memory read while idle
      - OKAY
@@ -629,11 +654,11 @@ In the two snapshots that end with an error, the check of word *E* fails (see
 an error leaves the capturing state at the third edge after word *E*
 (specification, section Clipping flag). The other relative counts are measured
 only under the conditions above. The count from the last window word to
-``DONE`` includes the 2,048 / ``CORR_WIDTH`` cycles of the correlation, so it
-holds as given at ``CORR_WIDTH`` 8 only. In all three snapshots the first
-capture memory read that answers OKAY has its address handshake two edges
-before the edge that ends the busy state, so a ``STATUS`` read with the same
-handshake still shows ``CAPTURING`` or ``CORRELATING``.
+``DONE`` includes the 2,048 / ``CORR_WIDTH`` cycles of the correlation:
+``DONE`` is set at edge *L* + 9 + 2,048 / ``CORR_WIDTH``. In all three
+snapshots the first capture memory read that answers OKAY has its address
+handshake two edges before the edge that ends the busy state, so a ``STATUS``
+read with the same handshake still shows ``CAPTURING`` or ``CORRELATING``.
 
 Integration
 -----------

@@ -499,9 +499,9 @@ Windows
 Input words are numbered by the clock edge at which the input register takes
 them, ``duc_data`` and ``obs_data`` alike.
 
-* The index window starts with the first word taken after arming that has
-  ``duc_valid`` high and ``mute`` low. It holds that word (index word 0) and
-  the next 255 words.
+* The index window starts with the first word taken at or after the ``clk``
+  edge that sets ``ARMED`` that has ``duc_valid`` high and ``mute`` low. It
+  holds that word (index word 0) and the next 255 words.
 * The residual for index sample 8\ *w* + *l* (word *w*, lane *l*) is
   observation sample 8(*w* + *q*) + *l* + *r*, counting observation words from
   the first word of the index window. Lanes *r* to 7 of observation word
@@ -558,7 +558,11 @@ so the loop is one 24-bit add and saturation. The saturation applies to the
 accumulator after each cycle's increment. Results accumulate over successive
 snapshots until firmware clears them (``CONTROL.CLEAR``) or a core reset
 clears them. A clear in the same cycle as an increment wins, and that
-increment is lost.
+increment is lost. The increment of correlator cycle *g* (0 to
+2,048 / ``CORR_WIDTH`` − 1) reaches the accumulators at edge *F* + 7 + *g*,
+and ``DONE`` is set at the last of these edges. A ``CLEAR`` whose address
+handshake falls at ``aclk`` edge *h* zeroes them at edge *h* + 5 (edges *F*
+and *h* as in section Memory enables).
 
 The accumulators are split into a west bank (rise accumulators and phases 0 to
 3) and an east bank (fall accumulators and phases 4 to 7), on either side of
@@ -737,7 +741,8 @@ Word *E* (see Clipping flag) is checked in the cycle before edge
 ``ERROR`` still writes, and no SRAM is written after it. A failed capture
 therefore writes index words 0 to *E* and residual words 0 to *E* − *q*, each
 at its own edge, with no residual word when *E* is less than *q* and at most
-256 words in either memory. When word *E* lies in the index or the residual
+256 words in either memory. Residual word *E* − *q* holds the observation
+lanes as taken, valid or not. When word *E* lies in the index or the residual
 window, the last write falls at the edge that sets ``ERROR``. A word outside
 both windows is checked for ``mute`` alone: word *q* + 256 when *r* is not 0,
 and words 256 to *q* − 1 when *q* is more than 256. If such a word fails, the
