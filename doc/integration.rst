@@ -21,7 +21,8 @@ hand-off run of ``make handoff`` on the same routed DEF, and the project's own
 clock report, hold path report and floorplan check of the same layout.
 The scan view and its check come from the release 3.1 run of ``make
 signoff``, which rebuilt the same routed DEF and wrote every other view with
-the sums of release 3.0. Each table names its run. Figures of earlier
+the sums of release 3.0, and the SRAM paths at SS from the release run of
+commit ``e9e5be6``, which did the same. Each table names its run. Figures of earlier
 releases are marked with their release.
 
 Clocks
@@ -1067,7 +1068,8 @@ Limits of the models
   (section Resets and scan) is not in the models, so the chip constrains
   these ports itself at its grade's period.
 * No port path passes through an SRAM, so the typical-only SRAM view and its
-  10 % derate enter no arc. They affect only the block's own timing.
+  10 % derate enter no arc. They affect only the block's own timing (section
+  SRAM paths at SS).
 * They hold no noise or signal-integrity data and no power data. Every
   corner's arcs rest on the one extraction of the SPEF.
 * Their area (14,259.8 um\ :sup:`2`) is that of the instances, spares
@@ -1156,6 +1158,49 @@ runs the worst setup slack of the whole block at SS is 17.4 ps at 678.1 ps
 and 153.1 ps at 813.8 ps, in the correlator feed of the east bank, and the
 worst hold slack at FF is 6.2 ps, at the AXI4-Lite write data inputs, so the
 mapper's paths are not the limit at either grade.
+
+SRAM paths at SS
+----------------
+
+The SRAMs have a typical-only view, which the constraints derate by 10% at
+every corner. At SS a scaled SRAM would be up to 65 ps later from clock to
+output and need 20 ps more setup (specification, section SRAM views and
+hold), so ``make sram_setup`` times every path that an SRAM launches (SRAM
+read) or captures (SRAM write) on the routed DEF with its SPEF at SS a second
+time, with a late clock to output of 305.2 ps (218 ps times 1.40) and 70 ps
+of setup at every input, at the period of each grade and in both modes. It
+fails on a negative slack. The figures below are from the run of ``make
+signoff SIGNOFF_FLAGS=--release`` at commit ``e9e5be6`` on the layout of
+releases 3.0 and 3.1, in functional mode; they rest on the SRAM view and are
+**estimates**. The extraction is the layout flow's, whose worst setup slack
+of the block at 678.1 ps is 12.0 ps against 17.4 ps in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 678.1 ps, constraints' view (ps)
+     - 678.1 ps, scaled view (ps)
+     - 813.8 ps, constraints' view (ps)
+     - 813.8 ps, scaled view (ps)
+   * - SRAM read, 368 ends
+     - 75.6
+     - 10.2
+     - 211.3
+     - 145.9
+   * - SRAM write, 820 ends
+     - 87.0
+     - 67.0
+     - 222.7
+     - 202.7
+
+With the scaled view the worst SRAM read runs from the table SRAM of lane 4
+to the AXI4-Lite response data register (``u_core_access.response_data``),
+through the core access unit's read-back multiplexer, and the worst SRAM write from
+the capture unit's ``correlating`` register to an address input of the
+residual memory. In shift mode both classes keep more than 4.3 ns at either
+grade. At 678.1 ps the SRAM read class, at 10.2 ps, is the block's thinnest
+setup margin at SS once the view is scaled.
 
 Spare cells
 -----------

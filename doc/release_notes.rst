@@ -57,6 +57,34 @@ path reports, and the hand-off with its read-back and the scan view check.
 The fault runs of the enable, scan view and cycle-count checks each saw
 their check fail on every faulty copy (run record *Release 3.1*).
 
+Setup through the SRAMs at SS is signed off at both grades with the SRAM view
+scaled as the specification scales the kit's cells (section SRAM views and
+hold): a late clock to output of 305.2 ps and 70 ps of setup, in place of the
+constraints' 239.8 ps and 50 ps. The own check ``make sram_setup``, added at
+commit ``e9e5be6``, times every path that an SRAM launches or captures at SS
+on the routed layout, at both grades and in both modes, and fails on a
+negative slack. ``make signoff SIGNOFF_FLAGS=--release`` was run again from a
+clean checkout of ``e9e5be6``: it rebuilt the same DEF and GDS and every view
+with the same SHA-256, both configurations ended in **SIGNOFF PASS** (29
+checks, record 20 of 20), and every own check passed, the SRAM setup check
+among them. Its worst slacks, which rest on the SRAM view and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.2288 GHz (813.8 ps)
+     - 1.47456 GHz (678.1 ps)
+   * - SRAM read, scaled view
+     - +145.9 ps
+     - +10.2 ps
+   * - SRAM write, scaled view
+     - +202.7 ps
+     - +67.0 ps
+
+At 678.1 ps the SRAM reads are the thinnest setup margin at SS once the view
+is scaled (run record *SRAM setup at SS with the scaled view*).
+
 Views
 ~~~~~
 

@@ -1064,6 +1064,16 @@ in either mode passes through an SRAM, so the flow's hold repair keeps its
 uniform margin and takes no SRAM target. The hold path report of every
 routed layout gives these figures again.
 
+Setup is decided at SS, where the view's late clock to output, 218 ps times
+1.10 (239.8 ps), is 54 to 65 ps short of a scaled SRAM's 294 to 305 ps, and
+its setup of 50 ps is 18 to 20 ps short of 68 to 70 ps. Every path that an
+SRAM launches (SRAM read) or captures (SRAM write) is therefore also timed at
+SS with the view scaled at the upper end: a late clock to output of
+218 × 1.40 = 305.2 ps and a setup of 50 × 1.40 = 70 ps at every input. The
+SRAM setup check does so on the routed layout at both grades and in both
+modes, and a negative slack of either class fails it. The layout flow and the
+sign-off command time the view with the constraints' 10%.
+
 Releases
 --------
 

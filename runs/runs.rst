@@ -312,3 +312,16 @@ file named in the last column.
      - 0 router, 0 deck beyond the stock rules (default draw)
      - 6,004.2
      - ``release_3_1.rst``
+   * - SRAM setup at SS with the scaled view, in ``--release`` runs of both
+       configurations from a clean checkout
+     - ``e9e5be6``
+     - GDS equal to 3.0's, SIGNOFF PASS both, views; SRAM read +10.2 and
+       write +67.0 at 678.1 ps, +145.9 and +202.7 at 813.8 ps (scaled view,
+       estimate)
+     - +17.4 at 678.1 ps, +153.1 at 813.8 ps (sign-off)
+     - 0
+     - +6.2 (sign-off)
+     - 0
+     - 0 router, 0 deck beyond the stock rules (default draw)
+     - 6,004.2
+     - ``sram_setup_ss.rst``

@@ -51,6 +51,21 @@ check fail (`runs/release_3_1.rst`, `runs/release_3_1_signoff.txt`). The
 figures equal those of release 3.0, since nothing that feeds them changed.
 `signoff/pending` is empty and therefore absent.
 
+**Setup through the SRAMs at SS is closed at both grades with the SRAM view
+scaled** as the specification scales the kit's cells (section SRAM views and
+hold): a late clock to output of 305.2 ps (218 ps times 1.40 in place of
+1.10) and 70 ps of setup at every input. The own check `make sram_setup`
+times every path that an SRAM launches or captures on the routed layout at
+SS, at both grades and in both modes, and fails on a negative slack. It was
+added at commit `e9e5be6`, and `make signoff SIGNOFF_FLAGS=--release` was run
+again from a clean checkout of that commit: the same DEF and GDS, SIGNOFF PASS
+for both configurations, and every own check passed, the SRAM setup check
+among them. The worst slacks with the scaled view are +10.2 ps (SRAM read)
+and +67.0 ps (SRAM write) at 678.1 ps, and +145.9 ps and +202.7 ps at
+813.8 ps, all estimates (`runs/sram_setup_ss.rst`). `make sram_setup_fault`
+sees the check fail on a clock to output times 1.50 and on a setup times 3.0.
+The constraints, the layout and every hand-off view are unchanged.
+
 Closed in release 3.1:
 
 - The SRAM enable rule is complete (specification, section Memory enables):
@@ -77,8 +92,9 @@ Closed in release 3.1:
 
 Open points:
 
-- Every slack through an SRAM rests on the SRAMs' typical-only view derated by
-  10%, and their power on the configurations' figures, so those figures are
+- Every slack through an SRAM rests on the SRAMs' typical-only view, derated
+  by 10% in the constraints and scaled by 1.40 at SS in `make sram_setup`, and
+  their power on the configurations' figures, so those figures are
   **estimates**.
 - Control mutant 103, which holds lane 1's table SRAM enable at 1, survives
   the sign-off command's mutant check, as in 2.0, because it changes no port
@@ -100,8 +116,16 @@ Open points:
   2.1's (33,391 cells against 31,051), so utilization after the spare stage is
   49.62% in release 1.0's outline, against 48.61% in release 2.0. The floorplan
   check's target follows the faster netlist (specification, Spare cells).
-- The setup margin at 678.1 ps is +17.4 ps, 2.6% of the period, and the
-  SS timing view gives a minimum clk period of 672.4 ps, 5.7 ps under 678.1 ps.
+- The setup margin at 678.1 ps is +17.4 ps in sign-off, 2.6% of the period,
+  and the SS timing view gives a minimum clk period of 672.4 ps, 5.7 ps under
+  678.1 ps. With the SRAM view scaled, the thinnest margin is the SRAM read
+  class at +10.2 ps (1.5% of the period), from lane 4's table SRAM to the
+  AXI4-Lite response data register, in the layout flow's extraction.
+- The SRAM setup check reads the layout flow's SPEF, which is more pessimistic
+  than the sign-off extraction. A copy of the script run on the sign-off SS
+  SPEF gave +11.1 ps (read) and +78.9 ps (write) at 678.1 ps. The committed
+  script stops on the four unused address-bit ports that the sign-off SPEF
+  leaves unannotated, so it cannot read that SPEF as it is.
 - The drc check ran on the 3.0 GDS in nine draws (the default draw and seeds
   1 to 8), with no marker beyond the stock rules. They drew 189 of the 325
   windows; the other 136, mostly over the SRAMs, are **not checked**
@@ -119,9 +143,10 @@ Open points:
 ## Targets and results
 
 Figures are those of release 3.1, from the release run of commit `549685d`
-and its own checks (`runs/release_3_1_signoff.txt`). They equal those of the
-release 3.0 run and of the `--record` runs on the same layout, unless the row
-says otherwise.
+and its own checks (`runs/release_3_1_signoff.txt`). The release run of commit
+`e9e5be6` (`runs/sram_setup_ss_signoff.txt`) printed the same figures and
+adds the SRAM setup row. They equal those of the release 3.0 run and of the
+`--record` runs on the same layout, unless the row says otherwise.
 Figures marked (estimate) rest on the SRAMs' typical-only view.
 
 | Target | Specification | 1.2288 GHz grade | 1.47456 GHz grade | Source |
@@ -133,6 +158,7 @@ Figures marked (estimate) rest on the SRAMs' typical-only view.
 | setup at SS, 5% OCV, 25 ps uncertainty | slack ≥ 0 | +153.1 ps | +17.4 ps | sign-off, slack |
 | hold at FF, 8 ps uncertainty | slack ≥ 0 | +6.2 ps | +6.2 ps | sign-off, slack |
 | SRAM hold margins | 20 ps in at SS, 32 ps out at FF | 79.5 ps, 175.0 ps (estimate) | the same | `make hold_paths` |
+| SRAM setup at SS, view scaled by 1.40 (clock to output 305.2 ps, setup 70 ps) | slack ≥ 0 | read +145.9 ps, write +202.7 ps (estimate) | read +10.2 ps, write +67.0 ps (estimate) | `make sram_setup` |
 | scan shift at 200 MHz | slack ≥ 0 | +714.3 ps setup at SS | +578.6 ps (reset bound of one core period) | sign-off, slack |
 | port-register skew | 5% of the period: 40.7 / 33.9 ps | 12.1 ps at SS | 12.1 ps at SS | sign-off, clocks |
 | clock slew | 60 ps at TT in sign-off, 60 ps on every tree pin at every corner in the SDC | 27.3 ps at the registers at TT; 44.4 ps worst pin at SS | the same | sign-off, clocks; `make clock_report` |
@@ -200,16 +226,18 @@ project's own checks: scan shift through every routed chain, the four-state
 reset run and the SRAM enable check of the RTL and the routed netlist, the port
 cycle-count check, the floorplan, spare, pin order, scan and Vt rules on the
 routed DEF, the clock skew and slew report and the hold path report at SS, TT
-and FF, and then `make handoff`. That writes the GDS, abstract LEF, Liberty at
-SS, TT and FF (one set serves both grades), netlist, SPEF and the SDC of each
+and FF, setup through the SRAMs at SS with their view scaled (`make
+sram_setup`, both grades and modes), and then `make handoff`. That writes the
+GDS, abstract LEF, Liberty at SS, TT and FF (one set serves both grades), netlist, SPEF and the SDC of each
 mode and corner, and the scan chain view, into `build/handoff/`, with the SDCs of the 1.2288 GHz grade
 in `build/handoff/grade_1228/`, reads each view back, checks the scan view by
 simulation of the routed netlist, checks each grade's SDC
 against the source constraints, times the block from its abstract and models
 under a harness top at both grades, writes the mapper report and a summary of
 each grade, and compares the abstract with release 2.0's (`make
-abstract_compare`). Last, `make enables_fault`, `make scan_view_fault` and
-`make port_counts_fault` must each see their check fail on every faulty copy.
+abstract_compare`). Last, `make enables_fault`, `make scan_view_fault`,
+`make port_counts_fault` and `make sram_setup_fault` must each see their check
+fail on every faulty copy or input.
 `make signoff SIGNOFF_FLAGS=--release` holds both sign-off
 runs to the release bars, which compare their figures with `runs/signoff.csv`.
 The sign-off command writes that record only in a run of its own (`signoff run
